@@ -1,0 +1,129 @@
+# Newburgh-RFP build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 8
+BUILD := build/newburgh
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/newburgh/base
+REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/newburgh/base
+LOGS := $(ORFS_WORK)/logs/ihp-sg13g2/newburgh/base
+
+# sources, from the design description
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(DESIGN_FILES))
+SDC_FILE ?= $(CURDIR)/flow/sdc/func.sdc
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(VERILOG_FILES)" SDC_FILE=$(SDC_FILE) SRAM_LIB_DIR=$(abspath $(BUILD)/lib)
+
+# The SRAM's Liberty gives the A_DOUT load limit in farads (6.4e-14) in a file whose unit is the
+# pF, which stops the resizer. The flow reads a copy with 0.064, the last load of its own tables.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_CORNERS := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+SRAM_LIBS := $(foreach corner,$(SRAM_CORNERS),$(BUILD)/lib/$(SRAM)_$(corner).lib)
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< >$@
+	grep -q 'max_capacitance  : "0.064"' $@
+
+# inputs of each stage
+SCRIPTS := flow/scripts
+SYNTH_INPUTS := $(VERILOG_FILES) $(SDC_FILE) design.json flow/config.mk flow/synth.mk $(SCRIPTS)/synth.tcl \
+	$(SRAM_LIBS)
+FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/floorplan.mk $(addprefix $(SCRIPTS)/,geometry.tcl pad_ring.tcl \
+	make_tracks.tcl fastroute.tcl floorplan_post.tcl macro_place.tcl keep_outs.tcl root_gates.tcl pdn.tcl pdn_post.tcl)
+GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk
+PLACE_INPUTS := $(BUILD)/global_place.stamp
+CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk $(SCRIPTS)/cts_post.tcl
+GRT_INPUTS := $(BUILD)/cts.stamp flow/route.mk $(SCRIPTS)/global_route_pre.tcl
+
+.PHONY: all synth floorplan global_place place cts grt ci-flow check-floorplan picture clean FORCE
+.DEFAULT_GOAL := all
+all: grt
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+ci-flow: $(BUILD)/place.odb check-floorplan
+
+# A stage reruns only when the content of its inputs changes: each stamp holds their hash and is
+# rewritten only when the hash differs.
+$(BUILD)/%.stamp: FORCE
+	@mkdir -p $(BUILD)
+	@sha256sum $(filter-out FORCE,$^) | sed 's|$(CURDIR)/||' >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(BUILD)/synth.stamp: $(SYNTH_INPUTS)
+$(BUILD)/floorplan.stamp: $(FLOORPLAN_INPUTS)
+$(BUILD)/global_place.stamp: $(GLOBAL_PLACE_INPUTS)
+$(BUILD)/place.stamp: $(PLACE_INPUTS)
+$(BUILD)/cts.stamp: $(CTS_INPUTS)
+$(BUILD)/grt.stamp: $(GRT_INPUTS)
+
+# Run one stage of the flow: restore its input database, run the ORFS steps, keep the result.
+# $(1) stage, $(2) input stage, $(3) ORFS steps, $(4) ORFS result, $(5) ORFS constraints
+define run_stage
+	@mkdir -p $(RESULTS) $(BUILD)
+	@echo "== $(1)"
+	$(if $(2),cp $(BUILD)/$(2).odb $(RESULTS)/$(ORFS_ODB_$(2)).odb)
+	$(if $(2),cp $(BUILD)/$(2).sdc $(RESULTS)/$(ORFS_SDC_$(2)).sdc)
+	@start=$$(date +%s); \
+	$(ORFS) $(3) && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
+	cp $(RESULTS)/$(4).odb $(BUILD)/$(1).odb
+	cp $(RESULTS)/$(5).sdc $(BUILD)/$(1).sdc
+endef
+ORFS_ODB_synth := 1_synth
+ORFS_SDC_synth := 1_synth
+ORFS_ODB_floorplan := 2_floorplan
+ORFS_SDC_floorplan := 2_floorplan
+ORFS_ODB_global_place := 3_3_place_gp
+ORFS_SDC_global_place := 2_floorplan
+ORFS_ODB_place := 3_place
+ORFS_SDC_place := 3_place
+ORFS_ODB_cts := 4_cts
+ORFS_SDC_cts := 4_cts
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call run_stage,synth,,do-yosys-canonicalize do-yosys do-1_synth,1_synth,1_synth)
+	cp $(RESULTS)/1_2_yosys.v $@
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp $(BUILD)/synth.v
+	$(call run_stage,floorplan,synth,do-floorplan,2_floorplan,2_floorplan)
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.stamp $(BUILD)/floorplan.odb
+	$(call run_stage,global_place,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp,2_floorplan)
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/global_place.odb
+	$(call run_stage,place,global_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place,3_place)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
+	$(call run_stage,cts,place,do-cts,4_cts,4_cts)
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp $(BUILD)/cts.odb
+	$(call run_stage,grt,cts,do-5_1_grt,5_1_grt,5_1_grt)
+	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/5_1_grt.log >$(BUILD)/congestion.txt
+	cat $(BUILD)/congestion.txt
+
+# Hold the legalized placement to the floorplan targets. Global placement alone still leaves
+# cells over the macros.
+check-floorplan: $(BUILD)/place.odb
+	openroad -python -exit scripts/check_floorplan.py $(BUILD)/place.odb flow/config.mk
+
+# layout picture of the latest routed stage
+$(BUILD)/layout.png: $(BUILD)/grt.odb $(SCRIPTS)/render_layout.py
+	echo 'read_db $(BUILD)/grt.odb; write_def $(BUILD)/grt.def' >$(BUILD)/write_def.tcl
+	openroad -no_init -exit $(BUILD)/write_def.tcl
+	klayout -zz -rd layout=$(BUILD)/grt.def -rd picture=$@ -rd platform=$(PLATFORM_DIR) \
+		-r $(SCRIPTS)/render_layout.py
+picture: $(BUILD)/layout.png
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later, by working concrete cases through it. Each row below is a fault
+that was shown with a failing case, the change made for it, and the test or
+run that covers it. Bench runs are named by their plusargs (``+test=NAME``)
+and run through ``signoff run signoff/newburgh.toml --only bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A jump on the first difference of a segment was folded into the
+       pool. A 64-read ramp at 10 DN a read with a 1,000 DN hit at read 1
+       flags the jump at read 2 with n = 1 and folded {y0, y1}, which gave
+       26.1 DN a read.
+     - high
+     - A jump flagged at n = 1 discards the two-read segment and still
+       counts the jump.
+     - ``+test=jumps``: hits on read 1, read 2, reads k and k + 1, a
+       three-read ramp, each against the model
+   * - 2
+     - The noise threshold left out the noise of the segment mean, so with
+       RN set for 4σ the n = 1 test cut at 2.31σ and fired on 2.1% of clean
+       segments.
+     - high
+     - T1 = RN (n² + n + 1) + SN (n + 1) max(S1, 0), and the
+       segment-variance threshold is normalized by c(n) = (n + 1)/(n - 1).
+     - ``tests/test_noise_model.py`` (threshold against the variance of e);
+       ``+test=noise`` (false-jump count of clean noisy ramps)
+   * - 3
+     - Any wait at issue left a permanent FIFO backlog, because issue and
+       input rates are equal. Three short frames overflow the FIFO, and a
+       pipeline reset with the input running adds six entries.
+     - high
+     - A sample whose pixel is in flight is dropped and counted as a frame
+       error. During a pipeline reset the FIFO output is read and dropped.
+     - ``+test=frames`` (short frames then a full-rate stream, ``LOST``
+       stays 0); ``+test=resets`` (pipeline reset in mid-stream)
+   * - 4
+     - A bank clock gate open only in access cycles gave the capture and
+       write registers no edge, gave the macros no edge around an
+       ``A_BIST_EN`` change, and let random enables operate the macros in
+       scan shift.
+     - high
+     - Capture and write registers are on their own leaf gates. A bank's
+       macro gate opens at t1 and t8, on every BIST cycle, and for one idle
+       edge on each side of an ``A_BIST_EN`` change. Macro enables are held
+       low in test mode.
+     - assertions in ``rfp_sram`` and ``rfp_bank_band``, checked in every
+       bench run; ``+test=bist``; scan shift simulation (not yet written)
+   * - 5
+     - A soft input reset that cleared only the write pointer of the Gray
+       FIFO let the read side see twelve entries and shifted the pixel tags
+       for the rest of the frame.
+     - medium
+     - The FIFO is reset as one unit, each side through its own reset
+       synchronizer, with issue held off, for at least three ``in_clk``
+       plus three ``clk`` periods.
+     - ``+test=resets``: the input reset in each phase of a transfer and in
+       mid-traffic, with a sample in the first cycle after it
+   * - 6
+     - ``pool_num``/``pool_den`` was the mean of the segments' slopes
+       weighted by their differences, not a pooled fit. Segments {0, 14}
+       and {100, 110, 120, 130, 140} gave 10.8 against 10.19.
+     - medium
+     - Changed by the second review (case S1): the pool now sums Q/N and
+       D(m) = m(m² - 1)/6, which is the pooled least-squares fit with an
+       offset per segment, and fits the 48-bit record.
+     - ``+test=jumps`` (the two-segment ramp gives 214/21);
+       ``tests/test_noise_model.py``
+   * - 7
+     - Two fold products were formed for every sample where one multiply
+       suffices.
+     - medium
+     - One time-shared multiplier, used at t5 for the stored segment and at
+       t6 for the open segment of a last read.
+     - synthesis report of the segment close; ``+test=jumps`` last-read
+       cases with and without a jump
+   * - 8
+     - The alleys of rows B1 and B2 could not carry two banks' buses and a
+       full-width BIST broadcast (about 956 nets against 1,000 to 1,140
+       tracks).
+     - high
+     - The 2:1 bank select sits inside each outer band, so one read and one
+       write bus cross each row, and BIST data are expanded inside the
+       bands. About 440 nets a row.
+     - global route of the first placed design, congestion map in ``runs/``
+   * - 9
+     - Output hold failed at the fast corner by about 0.38 ns, because the
+       pad's rise arc (``out_clk``) is slower than its fall arc.
+     - medium
+     - Every ``out_*`` data path carries about 0.5 ns (fast) to 1.1 ns
+       (slow) of added delay, paid from the setup slack.
+     - ``output_hold`` at the fast corner in the first sign-off timing run
+   * - 10
+     - The unit estimates added up to 27,100 cells, and the 52% core was
+       too short for the bands first planned.
+     - medium
+     - Bands are sized from what the core leaves after 1,346 um of macros.
+       ``MAX_READS`` is set at the first synthesis.
+     - cell count of the first synthesis and the outline, in ``runs/``
+   * - 11
+     - Smaller figures were off: the slack left on the SRAM read path, the
+       re-read distance, the scan pad count, the SPI output edge and the
+       clock insertion estimate.
+     - low
+     - Corrected. ``spi_miso`` is launched on the rising edge. The trunk
+       runs on Metal4 and Metal5.
+     - insertion read at the first clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The weighted mean of segment slopes makes the slope of a 64-read
+       ramp with one jump at read 60 about three times noisier than the
+       required pooled fit (0.00052σ² against 0.0000556σ²).
+     - high
+     - The pool sums Q·R(N) and D(m), the pooled fit with a separate
+       offset per segment. The jump count saturates at 31, which is the
+       most that a 64-read ramp can flag.
+     - ``+test=jumps``; ``tests/test_noise_model.py``
+   * - S2
+     - After a reset of one domain, samples updated the wrong pixels or
+       joined the previous ramp's state, and nothing in the records showed
+       it.
+     - high
+     - After any reset, a BIST run, a lost sample or a frame error, samples
+       are dropped until the next ``in_ramp``, and the interrupted ramp
+       sends no more records. Beat assembly realigns at every frame start.
+     - ``+test=resets``; ``+test=frames``; ``+test=bist``
+   * - S3
+     - 27 fast outputs on the east side shared one I/O supply pair, so the
+       I/O ground could move by more than 1 V when all data bits fall.
+     - medium
+     - Open. See :doc:`integration` for the pad order.
+     - not covered yet
+   * - S4
+     - No rule said when a changed setting takes effect in a continuous
+       stream, so a change of ``READS`` mid-ramp lost 2,096 records.
+     - high
+     - Settings take effect through ``COMMIT`` at the next accepted
+       ``in_ramp`` sample. Samples already in the pipeline keep the old set.
+     - ``+test=registers``

@@ -1,0 +1,348 @@
+Newburgh-RFP specification
+==========================
+
+Newburgh-RFP fits the slope of every pixel of one subarray up the ramp of
+nondestructive reads and rejects cosmic-ray jumps as it goes. Each sample
+updates its pixel's 192-bit state in one read-modify-write of an SRAM bank.
+At the last read of a ramp the chip sends one 48-bit record per pixel. The
+chip is built in IHP SG13G2 with a 100 MHz core clock, twelve 1024x64
+single-port SRAM macros and 65 pads. The pins and registers are described in
+:doc:`interface`, and the review of this plan in :doc:`design_review`.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - chip top (pads only), core
+     - ``newburgh_chip``, ``newburgh_core``
+   * - sign-off level
+     - ``newburgh``, one flat level with the pad ring
+   * - modes
+     - ``func``, ``bist``, ``shift``
+   * - clocks
+     - ``clk``, ``in_clk``, ``spi_sck``, ``out_clk`` (generated on its port)
+   * - sizing parameter
+     - ``MAX_READS``, the longest ramp, 32 to 64
+   * - bench run for full load
+     - ``+test=full_load``
+
+Pixel state
+-----------
+
+The pixel index p counts samples from the frame start, and the read index r
+counts frame starts from the ramp start. The bank is p[1:0] and the word
+address p[11:2]. Each bank is three macros wide, one 64-bit word each. The
+widths below are for ``MAX_READS`` = 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - meaning
+   * - 0
+     - 15:0
+     - ``last_read`` (L)
+     - previous read of the pixel
+   * - 0
+     - 31:16
+     - ``first_read`` (F)
+     - first read of the open segment
+   * - 0
+     - 54:32
+     - ``seg_sum`` (S)
+     - sum of y' = y - F over the segment, two's complement
+   * - 0
+     - 60:55
+     - ``seg_reads`` (n)
+     - reads in the segment minus one
+   * - 0
+     - 61
+     - ``saturated``
+     - a read reached the saturation level; the ramp of this pixel has ended
+   * - 0
+     - 62
+     - ``saturated_first``
+     - read 0 reached the saturation level
+   * - 1
+     - 27:0
+     - ``seg_cross`` (Q)
+     - sum of (2t - (m - 1)) y'\ :sub:`t` over the m reads of the segment,
+       t = 0 to m - 1, two's complement
+   * - 1
+     - 63:28
+     - ``seg_sq`` (SQ)
+     - sum of squared differences in the segment, saturating at
+       2\ :sup:`36` - 1
+   * - 2
+     - 24:0
+     - ``pool_num``
+     - sum of the folded segments' Q / ``READS``, 3 fraction bits, two's
+       complement
+   * - 2
+     - 40:25
+     - ``pool_den``
+     - sum of the folded segments' D(m)
+   * - 2
+     - 45:41
+     - ``jumps``
+     - jumps flagged, saturating at 31
+
+Unused bits are written as 0. The widths follow from the longest ramp. A read
+y is 16 bits, so y' and the differences need 17 signed bits. S is at most
+63 x 65,535 in magnitude, 23 signed bits. Q is at most 65,535 x m\ :sup:`2`/2
+= 2\ :sup:`27` in magnitude, 28 signed bits. The pooled numerator is at most
+65,535 x ``READS``/2 < 2\ :sup:`21` in magnitude, which with 3 fraction bits
+is 25 signed bits. D(64) = 43,680 needs 16 bits. A new segment needs two reads
+before it can be tested again, so at most 31 jumps can be flagged in 64
+reads.
+
+Arithmetic
+----------
+
+All arithmetic is on integers. floor() rounds toward minus infinity.
+
+Tables, indexed by the number of reads or by n:
+
+- R(N) = floor(65536/N + 1/2) for N = 2 to ``MAX_READS``, 16 bits.
+- D(m) = m(m\ :sup:`2` - 1)/6 for m = 1 to ``MAX_READS``, 16 bits (D(1) = 0).
+- C(n) = floor(256 (n + 1)/(n - 1) + 1/2) for n = 2 to ``MAX_READS`` - 1,
+  10 bits (C(2) = 768).
+- P(n) = n\ :sup:`2` + n + 1, 12 bits.
+
+For a sample y of pixel p with stored state L, F, S, n, Q, SQ, the working
+settings N = ``READS``, ``SATURATION``, ``RN``, ``SN`` and ``VG``, and read
+index r:
+
+- d = y - L, S1 = L - F, y' = y - F.
+- The sample saturates when y >= ``SATURATION``.
+- The jump test runs when r > 0, the pixel's ramp has not ended, the sample
+  does not saturate and n >= 1:
+
+  - e = n d - S1 and E = e\ :sup:`2`.
+  - T1 = ``RN`` P(n) + floor(``SN`` (n + 1) max(S1, 0) / 256).
+  - T2 = floor(``VG`` C(n) max(n SQ - S1\ :sup:`2`, 0) / 65536) when
+    ``VG`` is not 0 and n >= 2, else 0.
+  - A jump is flagged when E > T1 and E > T2.
+
+T1 is k\ :sup:`2` times the variance of e under read noise and shot noise,
+with ``RN`` = 2k\ :sup:`2`\ σ\ :sup:`2` and ``SN`` = 256 k\ :sup:`2`/g for a
+read noise of σ DN and a gain of g electrons per DN. Under read noise alone,
+e has the variance 2σ\ :sup:`2`\ (n\ :sup:`2` + n + 1), and under shot noise
+of λ DN per read it has λn(n + 1). T2 is the same variance estimated from the
+segment's own differences, c(n)(n SQ - S1\ :sup:`2`) with c(n) = (n + 1)/(n -
+1), weighted by ``VG``/256 = k\ :sup:`2`. It applies from the third difference
+of a segment on. A fold of a segment of m reads adds F(Q) = floor(Q R(N) /
+8192) to ``pool_num`` and D(m) to ``pool_den``.
+
+The state update takes the first case that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - new state
+   * - r = 0 (the ``in_ramp`` sample)
+     - L = F = y, S = Q = SQ = 0, n = 0, ``pool_num`` = ``pool_den`` =
+       ``jumps`` = 0, ``saturated`` = ``saturated_first`` = (y >=
+       ``SATURATION``)
+   * - the pixel's ramp has ended (``saturated`` = 1)
+     - unchanged
+   * - the sample saturates
+     - fold the stored segment (m = n + 1) if n >= 1, then n = 0, S = Q =
+       SQ = 0, ``saturated`` = 1; L and F unchanged
+   * - a jump at n >= 2
+     - fold the stored segment (m = n + 1), ``jumps`` + 1, then L = F = y,
+       S = Q = SQ = 0, n = 0
+   * - a jump at n = 1
+     - no fold (the test cannot tell which of the two differences holds the
+       jump, so the two-read segment is discarded), ``jumps`` + 1, then L =
+       F = y, S = Q = SQ = 0, n = 0
+   * - otherwise
+     - Q = Q + (n + 1) y' - S, S = S + y', SQ = min(SQ + d\ :sup:`2`,
+       2\ :sup:`36` - 1), n = n + 1, L = y
+
+The jump count saturates at 31. At the last read, r = N - 1, the new state
+above is written back as usual, and the record is formed from it with the
+open segment folded: when the last case applied, the record's ``pool_num``
+and ``pool_den`` add F(Q) and D(n + 1) of the new state; in every other case
+the open segment holds at most one read and adds nothing. The record is
+{``pool_num``, ``pool_den``, ``jumps``, ``saturated``, ``saturated_first``}.
+
+Estimator
+~~~~~~~~~
+
+Q/2 is the segment's sum of (t - t̄)y and D(m)/2 its sum of (t -
+t̄)\ :sup:`2`, so ``pool_num`` x N / (8 ``pool_den``) = ΣQ / ΣD is the
+least-squares slope of one line fitted to all folded segments, each with its
+own offset. Under read noise σ its variance is 12σ\ :sup:`2` / Σ m(m\ :sup:`2`
+- 1), the least for any unbiased linear estimate of this model. Dividing by N
+through R(N) keeps ``pool_num`` in 25 bits. The rounding of R(N) and of each
+fold adds at most about 2\ :sup:`-16` relative and 1/8 absolute error per
+fold.
+
+Bank schedule and pipeline
+--------------------------
+
+Samples are issued on even cycles only, at most one every two cycles. A
+sample issued at edge t0 reads its bank at edge t1 (odd) and writes it back at
+edge t8 (even), so a bank never sees a read and a write on the same edge,
+whatever the pixel order. A pixel is read again at least nine edges after its
+write when the frame holds eight or more pixels. The issue stage still
+compares each pixel with the last three issued samples, which are the only
+ones whose write-back can come after its read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - t0
+     - issue
+     - pop the FIFO, tag, frame checks, register the bank's read request
+   * - t1
+     - SRAM read
+     - the bank samples address, ``A_MEN`` and ``A_REN``
+   * - t2
+     - capture
+     - ``A_DOUT`` of the bank into its capture registers beside the pins
+   * - t3
+     - select
+     - 2:1 in the band, then north or south, transport to the centre band;
+       d, y', S1, saturation
+   * - t4
+     - multiply
+     - n d, (n + 1) y', n SQ, S1\ :sup:`2`, d\ :sup:`2`, threshold factors
+   * - t5
+     - square
+     - E, T1, T2, fold product of the stored segment
+   * - t6
+     - decide
+     - jump, next state, pool add; fold product of the open segment for a
+       last read
+   * - t7
+     - write request
+     - 192 bits into the bank's write registers beside the pins; record to
+       the formatter
+   * - t8
+     - SRAM write
+     - the bank samples ``A_MEN``, ``A_WEN`` and data
+
+One multiplier serves the fold. It forms F(Q) of the stored segment at t5 and,
+for a last read, F(Q) of the open segment at t6. Samples come every other
+cycle, so the two uses never meet. Every record leaves the same number of
+cycles after its sample's issue.
+
+The SRAM's clock to ``A_DOUT`` is 7.35 ns at the slow corner, 7.72 ns with
+5% derate. With 0.3 ns of uncertainty and the capture flop's setup, about
+1.6 ns is left at t2, so the capture registers stand at the macro pins.
+
+Clocks and clock gating
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - loads
+   * - ``clk``
+     - north pad
+     - 100 MHz (20 MHz in ``shift``)
+     - the core
+   * - ``in_clk``
+     - west pad
+     - 100 MHz, any phase
+     - pad capture, beat assembly, FIFO write side
+   * - ``spi_sck``
+     - south pad
+     - up to 20 MHz, only during a transfer
+     - SPI shift register and bit counter
+   * - ``out_clk``
+     - east pad, ``clk`` forwarded
+     - 100 MHz
+     - the receiver of ``out_*``
+
+The root clock gates sit in the core just inside the ``clk`` pad. One gates
+the update pipeline, segment close and formatter, one each bank's six macro
+clock pins, and one the BIST controller. The FIFO read side, issue, registers
+and the gate enables run on the ungated branch. Leaf clock gates from
+synthesis sit under these for every register group with an enable, the bank
+capture (t2) and write (t7) registers among them. A bank's macro gate is open
+at its read and write edges (t1, t8), on every cycle of a BIST run, and for
+one edge before and one after each change of ``A_BIST_EN``, with both macro
+enables low at those two edges. ``A_MEN`` and ``A_BIST_MEN`` are high only in
+a cycle whose closing edge accesses that macro.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously in every domain. The ``clk`` and ``in_clk``
+domains release it through their own two-flop reset synchronizers. The SPI
+slave is reset by ``rst_n`` directly and its bit counter by ``spi_csn`` high.
+The soft input reset clears the FIFO as one unit, both pointers and their
+synchronizers, each side through its own reset synchronizer, and holds issue
+off. It asserts on both sides at once and asynchronously, so it never waits for
+``in_clk``. Its minimum length, three ``in_clk`` plus three ``clk`` periods,
+covers the release through both synchronizers and the return of the write
+side's running flag to ``clk``. The
+soft pipeline reset clears issue, tags, the pipeline, segment close and the
+formatter, with the FIFO output read and dropped meanwhile; its minimum of
+twelve ``clk`` periods covers the eight stages and the formatter. After
+either, samples are dropped until the next accepted ``in_ramp`` sample.
+:doc:`interface` lists what each reset clears.
+
+Memory BIST
+-----------
+
+The BIST controller runs March C- on all twelve macros in parallel through
+their BIST ports, one operation per cycle at the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - address order
+     - operations
+   * - M0
+     - up
+     - w0
+   * - M1
+     - up
+     - r0, w1
+   * - M2
+     - up
+     - r1, w0
+   * - M3
+     - down
+     - r0, w1
+   * - M4
+     - down
+     - r1, w0
+   * - M5
+     - up
+     - r0
+
+Data 0 and 1 are all-zero and all-one words, expanded in each band from one
+pattern bit. Each read is compared in the macro's own capture registers, and a
+mismatch sets its ``BIST_FAIL`` bit. A start waits until the pipeline is
+empty, then gives one idle macro edge with ``A_BIST_EN`` low, raises
+``A_BIST_EN``, gives one idle edge, runs the 10,240 operations, gives one idle
+edge, lowers ``A_BIST_EN`` and gives one more idle edge. The run takes about
+10,250 cycles, 103 us. Afterwards the ramp in progress is abandoned.
+
+Scan
+----
+
+Four scan chains, balanced within one flop, enter on ``in_data[3:0]`` and
+leave on ``out_data[3:0]`` in test mode. In test mode a clock mux at the
+``in_clk`` and ``spi_sck`` roots selects ``clk``, the reset synchronizers are
+bypassed by ``rst_n``, and ``scan_en`` opens every clock gate. The SRAM
+enables are held low in test mode, so that scan never operates a macro.

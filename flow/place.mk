@@ -1,0 +1,8 @@
+# Placement settings
+
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+# The placer's own congestion estimate inflated cells without converging here (25% of its tiles
+# over capacity at every round). Global routing judges congestion instead.
+export GPL_ROUTABILITY_DRIVEN = 0

@@ -1,0 +1,1536 @@
+// Newburgh-RFP top-level testbench
+
+module newburgh_tb;
+
+  import rfp_model_pkg::*;
+
+  localparam int ADDRESS_ID = 7'h00;
+  localparam int ADDRESS_CONTROL = 7'h01;
+  localparam int ADDRESS_COMMIT = 7'h02;
+  localparam int ADDRESS_READS = 7'h03;
+  localparam int ADDRESS_PIXELS = 7'h04;
+  localparam int ADDRESS_SATURATION = 7'h05;
+  localparam int ADDRESS_RN = 7'h06;
+  localparam int ADDRESS_SN = 7'h07;
+  localparam int ADDRESS_VG = 7'h08;
+  localparam int ADDRESS_STATUS = 7'h09;
+  localparam int ADDRESS_FRAME_ERRORS = 7'h0A;
+  localparam int ADDRESS_LOST = 7'h0B;
+  localparam int ADDRESS_BIST = 7'h0C;
+  localparam int ADDRESS_BIST_FAIL = 7'h0D;
+
+  localparam int STATUS_COMMIT = 1;
+  localparam int STATUS_ACCEPTED = 2;
+  localparam int STATUS_RUNNING = 4;
+  localparam int STATUS_DONE = 8;
+  localparam int STATUS_PASSED = 16;
+
+  localparam int RATE_FULL = 0;
+  localparam int RATE_QUARTER = 1;
+  localparam int RATE_RANDOM = 2;
+  localparam int RATE_SLOW = 3;
+
+  localparam int GROUP_LIMIT = 512;
+
+  // pins
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic in_clk;
+  logic [7:0] in_data;
+  logic in_valid;
+  logic in_frame;
+  logic in_ramp;
+  wire out_clk;
+  wire [23:0] out_data;
+  wire out_valid;
+  wire out_first;
+  logic spi_sck;
+  logic spi_csn;
+  logic spi_mosi;
+  wire spi_miso;
+
+  newburgh_chip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .in_clk(in_clk),
+    .in_data(in_data),
+    .in_valid(in_valid),
+    .in_frame(in_frame),
+    .in_ramp(in_ramp),
+    .out_clk(out_clk),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_first(out_first),
+    .spi_sck(spi_sck),
+    .spi_csn(spi_csn),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  // run options
+  string test_name;
+  int seed;
+  real period;
+  real in_phase;
+  real spi_half;
+  real window;
+  bit in_clk_run;
+  bit junk_enable;
+  bit verbose;
+  realtime watchdog_ns;
+
+  // expected records
+  typedef struct {
+    logic [47:0] record;
+    int pixel;
+    int group;
+    bit optional;
+    realtime pushed;
+  } expected_t;
+
+  expected_t expected_q [$];
+  int current_group;
+  bit all_or_none_next;
+  bit group_all_or_none [GROUP_LIMIT];
+  bit group_closed [GROUP_LIMIT];
+  int group_count [GROUP_LIMIT];
+  int group_received [GROUP_LIMIT];
+  int group_first_cycle [GROUP_LIMIT];
+  int group_last_cycle [GROUP_LIMIT];
+  realtime group_latency_min [GROUP_LIMIT];
+  realtime group_latency_max [GROUP_LIMIT];
+  realtime group_last_time [GROUP_LIMIT];
+  int group_jumps [GROUP_LIMIT];
+
+  // monitor state
+  bit monitor_on = 0;
+  bit failed = 0;
+  bit cut_allowed = 0;
+  bit optional_mode = 0;
+  bit have_word0 = 0;
+  logic [23:0] word0;
+  int word0_cycle;
+  int out_cycle;
+  int records_checked;
+  int records_skipped;
+  int samples_sent;
+
+  // SPI state
+  realtime spi_edge31_time;
+  bit release_flag;
+  bit release_at_edge31;
+  bit mark_at_edge31;
+
+  // BIST flags as STATUS shows them
+  bit bist_running;
+  bit bist_done;
+  bit bist_passed;
+
+  int ramp_data [0:255][0:63];
+  logic [47:0] model_record [0:4095];
+
+  // failure and progress
+  function automatic void fail(string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s", reason);
+      $error("%s: %s", test_name, reason);
+    end
+    failed = 1;
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("newburgh_tb: %s: %s at %0.0f ns, records checked %0d", test_name, message, $realtime,
+             records_checked);
+  endfunction
+
+  function automatic string decode(logic [47:0] record);
+    return $sformatf("%012h (num %0d den %0d jumps %0d sat %0d first %0d)", record,
+                     record_num(record), record_den(record), record_jumps(record), record[1], record[0]);
+  endfunction
+
+  // clocks
+  task automatic run_clk();
+    forever begin
+      #(period / 2.0);
+      clk = ~clk;
+    end
+  endtask
+
+  task automatic run_in_clk();
+    #(in_phase);
+    forever begin
+      #(period / 2.0);
+      if (in_clk_run || in_clk)
+        in_clk = ~in_clk;
+    end
+  endtask
+
+  task automatic run_watchdog();
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+  endtask
+
+  // scoreboard
+  function automatic void expect_record(logic [47:0] record, int pixel);
+    expected_t entry;
+    entry.record = record;
+    entry.pixel = pixel;
+    entry.group = current_group;
+    entry.optional = group_all_or_none[current_group] || optional_mode;
+    entry.pushed = $realtime;
+    expected_q.push_back(entry);
+    group_count[current_group]++;
+  endfunction
+
+  function automatic void start_group();
+    if (current_group + 1 >= GROUP_LIMIT)
+      return;
+    current_group++;
+    group_all_or_none[current_group] = all_or_none_next;
+    all_or_none_next = 0;
+  endfunction
+
+  function automatic void mark_optional_since(realtime since);
+    foreach (expected_q[i])
+      if (expected_q[i].pushed >= since)
+        expected_q[i].optional = 1;
+  endfunction
+
+  function automatic bit has_mandatory();
+    foreach (expected_q[i])
+      if (!expected_q[i].optional)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic score(logic [47:0] record, int first_cycle, int last_cycle);
+    expected_t head;
+    int g;
+    realtime latency;
+
+    while (expected_q.size() > 0 && expected_q[0].optional && expected_q[0].record != record) begin
+      note($sformatf("record of pixel %0d in ramp %0d not sent", expected_q[0].pixel, expected_q[0].group));
+      group_closed[expected_q[0].group] = 1;
+      records_skipped++;
+      void'(expected_q.pop_front());
+    end
+
+    if (expected_q.size() == 0)
+      fail($sformatf("unexpected record %s", decode(record)));
+
+    head = expected_q[0];
+    if (head.record != record)
+      fail($sformatf("record of pixel %0d: expected %s, got %s", head.pixel, decode(head.record),
+                     decode(record)));
+
+    g = head.group;
+    if (group_closed[g])
+      fail($sformatf("record of pixel %0d arrived after a dropped record of its ramp", head.pixel));
+
+    void'(expected_q.pop_front());
+    if (verbose)
+      note($sformatf("record of pixel %0d in ramp %0d", head.pixel, g));
+    records_checked++;
+    group_received[g]++;
+    group_jumps[g] += record_jumps(record);
+    latency = $realtime - head.pushed;
+    if (group_received[g] == 1) begin
+      group_first_cycle[g] = first_cycle;
+      group_latency_min[g] = latency;
+      group_latency_max[g] = latency;
+    end
+    if (latency < group_latency_min[g])
+      group_latency_min[g] = latency;
+    if (latency > group_latency_max[g])
+      group_latency_max[g] = latency;
+    group_last_cycle[g] = last_cycle;
+    group_last_time[g] = $realtime;
+  endtask
+
+  task automatic cut_record();
+    if (!cut_allowed)
+      fail($sformatf("record cut after word 0 %06h", word0));
+    while (expected_q.size() > 0 && expected_q[0].optional && expected_q[0].record[47:24] != word0) begin
+      group_closed[expected_q[0].group] = 1;
+      void'(expected_q.pop_front());
+    end
+    if (expected_q.size() == 0 || !expected_q[0].optional)
+      fail($sformatf("cut record with word 0 %06h matches no record in flight", word0));
+    group_closed[expected_q[0].group] = 1;
+    void'(expected_q.pop_front());
+    note("record cut by reset");
+  endtask
+
+  // output port, sampled half a cycle after each out_clk edge
+  always @(negedge out_clk) begin
+    if (monitor_on) begin
+      out_cycle++;
+      if (out_valid) begin
+        if (out_first) begin
+          if (have_word0)
+            cut_record();
+          have_word0 = 1;
+          word0 = out_data;
+          word0_cycle = out_cycle;
+        end else begin
+          if (!have_word0)
+            fail($sformatf("word 1 %06h without word 0", out_data));
+          have_word0 = 0;
+          score({word0, out_data}, word0_cycle, out_cycle);
+        end
+      end else begin
+        if (have_word0) begin
+          have_word0 = 0;
+          cut_record();
+        end
+        if (out_first)
+          fail("out_first without out_valid");
+        if (out_data != 0)
+          fail($sformatf("out_data %06h between records", out_data));
+      end
+    end
+  end
+
+  // wait for every expected record, then drop those that a reset or BIST may have taken
+  task automatic drain(realtime quiet = 1000.0);
+    realtime limit = $realtime + 20000.0;
+    while (has_mandatory() && $realtime < limit)
+      #(period);
+    if (has_mandatory())
+      foreach (expected_q[i])
+        if (!expected_q[i].optional)
+          fail($sformatf("record of pixel %0d never arrived (expected %s)", expected_q[i].pixel,
+                         decode(expected_q[i].record)));
+    #(quiet);
+    while (expected_q.size() > 0) begin
+      group_closed[expected_q[0].group] = 1;
+      void'(expected_q.pop_front());
+    end
+    if (have_word0)
+      fail("word 0 left without word 1");
+    cut_allowed = 0;
+  endtask
+
+  function automatic void check_all_or_none();
+    for (int g = 1; g <= current_group; g++)
+      if (group_all_or_none[g] && group_received[g] != 0 && group_received[g] != group_count[g])
+        fail($sformatf("ramp %0d after a reset gave %0d of %0d records", g, group_received[g], group_count[g]));
+  endfunction
+
+  // input port
+  task automatic beat(bit valid, logic [7:0] data, bit frame, bit ramp);
+    @(negedge in_clk);
+    in_valid = valid;
+    in_data = data;
+    in_frame = frame;
+    in_ramp = ramp;
+  endtask
+
+  task automatic idle_beat();
+    if (junk_enable)
+      beat(0, 8'($urandom), 1'($urandom), 1'($urandom));
+    else
+      beat(0, 8'h00, 0, 0);
+  endtask
+
+  task automatic push_sample(int y, bit frame, bit ramp);
+    sample_action_t action;
+    bit has_record;
+    logic [47:0] record;
+    int pixel;
+    int read;
+    action = model_sample(y, frame, ramp, $realtime, has_record, record, pixel, read);
+    if (action == SAMPLE_ISSUED && ramp)
+      start_group();
+    if (has_record) begin
+      expect_record(record, pixel);
+      model_record[pixel] = record;
+    end
+    samples_sent++;
+  endtask
+
+  task automatic send_sample(int y, bit frame, bit ramp, int mid_gap = 0, int after_gap = 0);
+    logic [15:0] value = 16'(y);
+    beat(1, value[15:8], frame, ramp);
+    repeat (mid_gap)
+      idle_beat();
+    beat(1, value[7:0], 0, 0);
+    push_sample(y, frame, ramp);
+    repeat (after_gap)
+      idle_beat();
+  endtask
+
+  task automatic rate_gaps(int rate, output int mid_gap, output int after_gap);
+    mid_gap = 0;
+    after_gap = 0;
+    case (rate)
+      RATE_QUARTER: after_gap = 6;
+      RATE_SLOW: after_gap = 8;
+      RATE_RANDOM: begin
+        if ($urandom_range(5) == 0)
+          mid_gap = $urandom_range(3, 1);
+        if ($urandom_range(3) == 0)
+          after_gap = $urandom_range(5, 1);
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic send_ramp(int pixels, int reads, int rate, bit keep_valid = 0);
+    int mid_gap;
+    int after_gap;
+    for (int r = 0; r < reads; r++)
+      for (int p = 0; p < pixels; p++) begin
+        rate_gaps(rate, mid_gap, after_gap);
+        send_sample(ramp_data[p][r], p == 0, p == 0 && r == 0, mid_gap, after_gap);
+      end
+    if (!keep_valid)
+      idle_beat();
+  endtask
+
+  task automatic send_frame(int first_pixel, int count, int read, bit frame, bit ramp, int rate = RATE_FULL);
+    int mid_gap;
+    int after_gap;
+    for (int p = first_pixel; p < first_pixel + count; p++) begin
+      rate_gaps(rate, mid_gap, after_gap);
+      send_sample(ramp_data[p % 256][read % 64], frame && p == first_pixel, ramp && p == first_pixel,
+                  mid_gap, after_gap);
+    end
+  endtask
+
+  task automatic send_filler_until_release(realtime offset);
+    while (accepted && !release_flag)
+      idle_beat();
+    while (!release_flag)
+      send_sample(16'h1234, 0, 0);
+    idle_beat();
+    while ($realtime < spi_edge31_time + offset)
+      idle_beat();
+  endtask
+
+  // ramp data
+  function automatic int clip(int value);
+    if (value < 0)
+      return 0;
+    if (value > 65535)
+      return 65535;
+    return value;
+  endfunction
+
+  function automatic void fill_line(int pixel, int base, int slope);
+    for (int r = 0; r < 64; r++)
+      ramp_data[pixel][r] = clip(base + slope * r);
+  endfunction
+
+  function automatic void add_step(int pixel, int from, int amount);
+    for (int r = from; r < 64; r++)
+      ramp_data[pixel][r] = clip(ramp_data[pixel][r] + amount);
+  endfunction
+
+  function automatic void fill_plain(int pixels);
+    for (int p = 0; p < pixels; p++)
+      fill_line(p, 1000 + 37 * p, 20 + p % 11);
+  endfunction
+
+  function automatic real gaussian();
+    real u1 = (real'($urandom) + 1.0) / 4294967297.0;
+    real u2 = (real'($urandom) + 1.0) / 4294967297.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
+  endfunction
+
+  // SPI master, mode 0
+  task automatic spi_transfer(bit write, int address, int data, output int read_data, input int edges = 32);
+    logic [31:0] frame_bits;
+    frame_bits = {write, 7'(address), 8'h00, write ? 16'(data) : 16'h0000};
+    read_data = 0;
+    spi_csn = 0;
+    spi_mosi = frame_bits[31];
+    #(spi_half);
+    for (int i = 0; i < edges; i++) begin
+      if (i >= 16 && i < 32 && !write)
+        read_data = {read_data[30:0], spi_miso};
+      else if (i < 32 && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso high before edge %0d of a transfer to 0x%02h", i, address));
+      spi_sck = 1;
+      if (i == 31) begin
+        spi_edge31_time = $realtime;
+        if (mark_at_edge31) begin
+          mark_optional_since($realtime - window);
+          optional_mode = 1;
+          mark_at_edge31 = 0;
+        end
+        if (release_at_edge31) begin
+          release_flag = 1;
+          issue_hold = 0;
+          release_at_edge31 = 0;
+        end
+      end
+      #(spi_half);
+      spi_sck = 0;
+      spi_mosi = (i < 31) ? frame_bits[30 - i] : 1'($urandom);
+      #(spi_half);
+    end
+    spi_csn = 1;
+    spi_mosi = 0;
+    #(100.0);
+    read_data &= 16'hFFFF;
+  endtask
+
+  task automatic spi_write(int address, int value);
+    int unused;
+    spi_transfer(1, address, value, unused);
+    model_write(address, value);
+  endtask
+
+  task automatic spi_read(int address, output int value);
+    spi_transfer(0, address, 0, value);
+  endtask
+
+  task automatic check_register(int address, int expected, string what = "");
+    int value;
+    spi_read(address, value);
+    if (value != expected)
+      fail($sformatf("register 0x%02h %s reads 0x%04h, expected 0x%04h", address, what, value, expected));
+  endtask
+
+  function automatic int expected_status();
+    return (commit_waiting ? STATUS_COMMIT : 0) | (accepted ? STATUS_ACCEPTED : 0) |
+           (bist_running ? STATUS_RUNNING : 0) | (bist_done ? STATUS_DONE : 0) |
+           (bist_passed ? STATUS_PASSED : 0);
+  endfunction
+
+  task automatic check_status(int mask = 32'h1F);
+    int value;
+    int expected = expected_status();
+    spi_read(ADDRESS_STATUS, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("STATUS reads 0x%04h, expected 0x%04h under mask 0x%02h", value, expected, mask));
+  endtask
+
+  task automatic check_counters();
+    check_register(ADDRESS_FRAME_ERRORS, frame_errors, "FRAME_ERRORS");
+    check_register(ADDRESS_LOST, lost, "LOST");
+  endtask
+
+  task automatic configure(int reads, int pixels, int saturation = 16'hFFFF, int rn = 16'hFFFF, int sn = 0,
+                           int vg = 0);
+    spi_write(ADDRESS_READS, reads);
+    spi_write(ADDRESS_PIXELS, pixels);
+    spi_write(ADDRESS_SATURATION, saturation);
+    spi_write(ADDRESS_RN, rn);
+    spi_write(ADDRESS_SN, sn);
+    spi_write(ADDRESS_VG, vg);
+    spi_write(ADDRESS_COMMIT, 1);
+  endtask
+
+  // CONTROL writes act within 60 ns after edge 31, so records from samples near it are optional
+  task automatic control_write(int value);
+    int unused;
+    release_flag = 0;
+    if (value & 3) begin
+      mark_at_edge31 = 1;
+      if (value & 2)
+        cut_allowed = 1;
+    end else begin
+      release_at_edge31 = 1;
+    end
+    spi_transfer(1, ADDRESS_CONTROL, value, unused);
+    if (value & 3) begin
+      model_abandon();
+      issue_hold = 1;
+      optional_mode = 0;
+    end
+  endtask
+
+  task automatic bist_start_write();
+    int unused;
+    mark_at_edge31 = 1;
+    spi_transfer(1, ADDRESS_BIST, 1, unused);
+    model_abandon();
+    issue_hold = 1;
+    optional_mode = 0;
+    bist_running = 1;
+    bist_done = 0;
+    bist_passed = 0;
+  endtask
+
+  task automatic chip_reset(realtime length);
+    spi_csn = 1;
+    spi_sck = 0;
+    cut_allowed = 1;
+    rst_n = 0;
+    mark_optional_since($realtime - window);
+    model_chip_reset();
+    bist_running = 0;
+    bist_done = 0;
+    bist_passed = 0;
+    #(length);
+    rst_n = 1;
+  endtask
+
+  task automatic learn_max_reads();
+    int value;
+    spi_read(ADDRESS_READS, value);
+    if (value < 32 || value > 64)
+      fail($sformatf("READS resets to %0d, outside 32 to 64", value));
+    max_reads = value;
+  endtask
+
+  task automatic wait_bist_done(realtime started);
+    int value = STATUS_RUNNING;
+    while (!(value & STATUS_DONE)) begin
+      #(5000.0);
+      spi_read(ADDRESS_STATUS, value);
+      if ($realtime - started > 130000.0)
+        fail($sformatf("BIST still running after %0.0f ns, STATUS 0x%04h", $realtime - started, value));
+    end
+    if (!(value & STATUS_PASSED) || (value & STATUS_RUNNING))
+      fail($sformatf("BIST ended with STATUS 0x%04h", value));
+    issue_hold = 0;
+    bist_running = 0;
+    bist_done = 1;
+    bist_passed = 1;
+    check_register(ADDRESS_BIST_FAIL, 0, "BIST_FAIL");
+    note($sformatf("BIST passed after %0.0f ns", $realtime - started));
+  endtask
+
+  // full load, with the power window over one ramp
+  task automatic test_full_load();
+    int pixels = 64;
+    int reads = 10;
+    int ramps = 4;
+    int measured;
+    realtime from_ns;
+    int records;
+    int span;
+
+    configure(reads, pixels, 16'hFFFF, 800, 0, 0);
+    note("configured for 64 pixels and 10 reads");
+
+    for (int ramp = 0; ramp < ramps; ramp++) begin
+      for (int p = 0; p < pixels; p++) begin
+        fill_line(p, 600 + 7 * p, 30 + (p % 9) * 11);
+        for (int r = 0; r < reads; r++) begin
+          ramp_data[p][r] += int'($urandom_range(6)) - 3;
+          if ((ramp * reads + r + 3 * p) % 20 == 19)
+            add_step(p, r, 1500);
+        end
+      end
+      if (ramp == 2) begin
+        from_ns = $realtime;
+        measured = current_group + 1;
+      end
+      send_ramp(pixels, reads, RATE_FULL, ramp < ramps - 1);
+      note($sformatf("ramp %0d sent", ramp));
+    end
+
+    drain();
+    records = group_received[measured];
+    if (records != pixels)
+      fail($sformatf("measured ramp gave %0d records, expected %0d", records, pixels));
+    span = group_last_cycle[measured] - group_first_cycle[measured] + 1;
+    $display("FIGURE cycles_per_sample %0.2f", real'(span) / records);
+    $display("FIGURE full_load_from_ns %0.0f", from_ns);
+    $display("FIGURE full_load_to_ns %0.0f", group_last_time[measured]);
+    note($sformatf("record latency %0.1f to %0.1f ns, %0d jumps in the measured ramp",
+                   group_latency_min[measured], group_latency_max[measured], group_jumps[measured]));
+    if (span != 2 * records)
+      fail($sformatf("last-read frame took %0d cycles for %0d records", span, records));
+    if (group_latency_max[measured] - group_latency_min[measured] > 2.0 * period)
+      fail("record delay after the last-read sample is not fixed");
+    if (group_jumps[measured] == 0)
+      fail("full load ramp flagged no jumps");
+    check_counters();
+  endtask
+
+  task automatic test_idle();
+    realtime from_ns;
+    configure(10, 64, 16'hFFFF, 800, 0, 0);
+    fill_plain(64);
+    send_ramp(64, 10, RATE_FULL);
+    drain();
+    note("one ramp done, idle from here");
+    #(1000.0);
+    from_ns = $realtime;
+    #(20000.0);
+    $display("FIGURE idle_from_ns %0.0f", from_ns);
+    $display("FIGURE idle_to_ns %0.0f", $realtime);
+    check_counters();
+  endtask
+
+  task automatic test_quarter_rate();
+    realtime from_ns;
+    int measured;
+    configure(10, 64, 16'hFFFF, 800, 0, 0);
+    for (int ramp = 0; ramp < 2; ramp++) begin
+      for (int p = 0; p < 64; p++) begin
+        fill_line(p, 600 + 7 * p, 30 + (p % 9) * 11);
+        for (int r = 0; r < 10; r++)
+          if ((ramp * 10 + r + 3 * p) % 20 == 19)
+            add_step(p, r, 1500);
+      end
+      if (ramp == 1) begin
+        from_ns = $realtime;
+        measured = current_group + 1;
+      end
+      send_ramp(64, 10, RATE_QUARTER, ramp == 0);
+      note($sformatf("ramp %0d sent at a quarter rate", ramp));
+    end
+    drain();
+    if (group_received[measured] != 64)
+      fail($sformatf("quarter-rate ramp gave %0d records", group_received[measured]));
+    $display("FIGURE quarter_from_ns %0.0f", from_ns);
+    $display("FIGURE quarter_to_ns %0.0f", group_last_time[measured]);
+    check_counters();
+  endtask
+
+  // directed cases for the jump test and the fold
+  task automatic test_jumps();
+    int first;
+    int jumps_off;
+    int jumps_on;
+    int swing;
+    logic [47:0] record;
+
+    // hits, saturations and slopes, 8 reads
+    configure(8, 16, 60000, 100, 0, 0);
+    for (int p = 0; p < 16; p++)
+      fill_line(p, 1000 + 100 * p, 10);
+    add_step(1, 1, 1000);
+    add_step(2, 2, 1000);
+    add_step(3, 4, 800);
+    add_step(3, 5, 900);
+    for (int r = 5; r < 8; r++)
+      ramp_data[4][r] = 60000 + 10 * r;
+    for (int r = 0; r < 8; r++)
+      ramp_data[5][r] = 61000 + 10 * r;
+    add_step(6, 7, 1000);
+    add_step(7, 6, 1000);
+    add_step(8, 1, 1000);
+    add_step(8, 2, 1000);
+    fill_line(9, 40000, -25);
+    add_step(10, 3, -3000);
+    ramp_data[11][7] = 60001;
+    add_step(12, 2, 700);
+    add_step(12, 4, 700);
+    add_step(12, 6, 700);
+    fill_line(13, 0, 0);
+    for (int r = 0; r < 8; r++)
+      ramp_data[14][r] = 2000 + 10 * r + (r % 2) * 2;
+    add_step(14, 3, 500);
+    fill_line(15, 59000, 100);
+    send_ramp(16, 8, RATE_FULL);
+    drain();
+    note("hits on reads 1, 2, k and k + 1, saturation and descending ramps");
+
+    // the two-segment ramp in both orders
+    configure(7, 8, 60000, 100, 0, 0);
+    fill_plain(8);
+    ramp_data[0][0] = 0;
+    ramp_data[0][1] = 14;
+    for (int r = 2; r < 7; r++)
+      ramp_data[0][r] = 100 + 10 * (r - 2);
+    for (int r = 0; r < 5; r++)
+      ramp_data[1][r] = 100 + 10 * r;
+    ramp_data[1][5] = 1000;
+    ramp_data[1][6] = 1014;
+    send_ramp(8, 7, RATE_FULL);
+    drain();
+    record = model_record[0];
+    if (record_den(record) != 20 || record_jumps(record) != 1 || record_num(record) != fold_value(200, 7))
+      fail($sformatf("model: {0, 14} then {100 .. 140} gives %s", decode(record)));
+    record = model_record[1];
+    if (record_den(record) != 21 || record_jumps(record) != 1 ||
+        record_num(record) != fold_value(200, 7) + fold_value(14, 7))
+      fail($sformatf("model: {100 .. 140} then {1000, 1014} gives %s", decode(record)));
+    note($sformatf("two segments pooled: slope %0.4f against 214/21 = %0.4f", record_slope(record, 7),
+                   214.0 / 21.0));
+    note($sformatf("{0, 14} then {100 .. 140}: the two-read segment is dropped, slope %0.4f",
+                   record_slope(model_record[0], 7)));
+
+    // three reads
+    configure(3, 8, 60000, 100, 0, 0);
+    fill_plain(8);
+    add_step(1, 1, 1000);
+    add_step(2, 2, 1000);
+    ramp_data[3][1] = 60000;
+    ramp_data[4][0] = 60000;
+    send_ramp(8, 3, RATE_FULL);
+    drain();
+    note("three-read ramp");
+
+    // two reads
+    configure(2, 8, 60000, 100, 0, 0);
+    fill_plain(8);
+    add_step(1, 1, 1000);
+    ramp_data[2][1] = 60000;
+    send_ramp(8, 2, RATE_FULL);
+    drain();
+    note("two-read ramp");
+
+    // longest ramp
+    configure(max_reads, 8, 16'hFFFF, 100, 0, 0);
+    fill_line(0, 0, 1000);
+    fill_line(1, 100, 5);
+    for (int r = 2; r < 64; r += 2)
+      add_step(1, r, 900);
+    fill_line(2, 65000, -1000);
+    fill_line(3, 30000, 3);
+    for (int r = 0; r < 64; r++)
+      ramp_data[3][r] += (r % 3) * 40;
+    add_step(3, 40, 20000);
+    fill_line(4, 0, 1000);
+    add_step(4, 20, 1500);
+    fill_line(5, 60000, 100);
+    fill_line(6, 7, 0);
+    fill_line(7, 65534, -1);
+    send_ramp(8, max_reads, RATE_FULL);
+    drain();
+    note($sformatf("%0d-read ramp, pixel 1 has %0d jumps", max_reads, record_jumps(model_record[1])));
+    if (record_jumps(model_record[1]) != (max_reads - 1) / 2)
+      fail("model: a jump on every second read should count (MAX_READS - 1) / 2 jumps");
+
+    // segment-variance threshold, the same data with VG off and on
+    for (int pass = 0; pass < 2; pass++) begin
+      configure(12, 8, 16'hFFFF, 80, 0, pass ? 4096 : 0);
+      for (int p = 0; p < 8; p++) begin
+        swing = 8 + p;
+        ramp_data[p][0] = 5000;
+        for (int r = 1; r < 12; r++)
+          ramp_data[p][r] = ramp_data[p][r - 1] + ((r == 1) ? 100 : ((r % 2 == 0) ? 100 + swing : 100 - swing));
+        add_step(p, 6 + p % 4, 150 * p);
+      end
+      first = jump_flags;
+      send_ramp(8, 12, RATE_FULL);
+      drain();
+      if (pass)
+        jumps_on = jump_flags - first;
+      else
+        jumps_off = jump_flags - first;
+    end
+    note($sformatf("VG off flags %0d jumps, VG on flags %0d", jumps_off, jumps_on));
+    if (jumps_on >= jumps_off)
+      fail("the VG case does not reach the segment-variance threshold");
+
+    // shot-noise term, steep ramps with SN off and on
+    for (int pass = 0; pass < 2; pass++) begin
+      configure(12, 8, 16'hFFFF, 20, pass ? 2048 : 0, 0);
+      for (int p = 0; p < 8; p++)
+        for (int r = 0; r < 12; r++)
+          ramp_data[p][r] = 1000 + 3000 * r + ((r * 7 + p) % 5) * 30;
+      first = jump_flags;
+      send_ramp(8, 12, RATE_FULL);
+      drain();
+      if (pass)
+        jumps_on = jump_flags - first;
+      else
+        jumps_off = jump_flags - first;
+    end
+    note($sformatf("SN off flags %0d jumps, SN on flags %0d", jumps_off, jumps_on));
+    if (jumps_on >= jumps_off)
+      fail("the SN case does not reach the shot-noise term");
+    check_counters();
+  endtask
+
+  // clean noisy ramps, counting false jumps from the records
+  task automatic test_noise();
+    int first_group;
+    int first_flags;
+    int first_tests;
+    int false_jumps;
+    int tests;
+    real level;
+
+    first_group = current_group + 1;
+    first_flags = jump_flags;
+    first_tests = tested_differences;
+
+    // read noise of 5 DN with k = 4
+    configure(16, 64, 16'hFFFF, 800, 0, 0);
+    for (int ramp = 0; ramp < 2; ramp++) begin
+      for (int p = 0; p < 64; p++)
+        for (int r = 0; r < 16; r++)
+          ramp_data[p][r] = clip(2000 + 13 * p + 50 * r + int'($floor(5.0 * gaussian() + 0.5)));
+      send_ramp(64, 16, RATE_FULL, ramp == 0);
+    end
+    drain();
+    note($sformatf("read noise: %0d jumps flagged in %0d tests", jump_flags - first_flags,
+                   tested_differences - first_tests));
+
+    // shot noise of 400 DN a read at 4 electrons per DN with k = 4
+    configure(16, 64, 16'hFFFF, 3, 1024, 0);
+    for (int ramp = 0; ramp < 2; ramp++) begin
+      for (int p = 0; p < 64; p++) begin
+        level = 1000.0 + 11.0 * p;
+        for (int r = 0; r < 16; r++) begin
+          if (r > 0)
+            level += 400.0 + 10.0 * gaussian();
+          ramp_data[p][r] = clip(int'($floor(level + 0.5)));
+        end
+      end
+      send_ramp(64, 16, RATE_FULL, ramp == 0);
+    end
+    drain();
+
+    false_jumps = 0;
+    for (int g = first_group; g <= current_group; g++)
+      false_jumps += group_jumps[g];
+    tests = tested_differences - first_tests;
+    note($sformatf("read and shot noise: %0d false jumps in the records, %0d tests, %0.2f per 10,000",
+                   false_jumps, tests, 10000.0 * false_jumps / tests));
+    if (false_jumps != jump_flags - first_flags)
+      fail("record jump counts differ from the jumps flagged by the model");
+    if (false_jumps > 4)
+      fail($sformatf("%0d false jumps in %0d tests, where k = 4 gives about %0.2f", false_jumps, tests,
+                     tests * 6.3e-5));
+    check_counters();
+  endtask
+
+  // frame checks and ramp acceptance
+  task automatic test_frames();
+    configure(4, 16, 16'hFFFF, 200, 0, 0);
+    fill_plain(16);
+    add_step(5, 2, 1000);
+
+    // two short frames, then a full-rate stream straight after
+    send_frame(0, 4, 0, 1, 1);
+    send_frame(0, 4, 1, 1, 0);
+    send_ramp(16, 4, RATE_FULL, 1);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("two short frames then a full-rate stream");
+
+    // late in_frame, then the rest of the abandoned ramp
+    send_frame(0, 16, 0, 1, 1);
+    send_frame(0, 17, 1, 1, 0);
+    send_frame(0, 16, 2, 1, 0);
+    send_frame(0, 16, 3, 1, 0);
+    idle_beat();
+    drain();
+    check_counters();
+    check_status(STATUS_ACCEPTED);
+    note("late in_frame");
+
+    // late in_ramp after a complete ramp
+    send_ramp(16, 4, RATE_FULL, 1);
+    send_frame(0, 16, 0, 1, 0);
+    idle_beat();
+    drain();
+    check_counters();
+    check_status(STATUS_ACCEPTED);
+    note("late in_ramp");
+
+    // early in_ramp in the last-read frame
+    send_frame(0, 16, 0, 1, 1);
+    send_frame(0, 16, 1, 1, 0);
+    send_frame(0, 16, 2, 1, 0);
+    send_frame(0, 9, 3, 1, 0);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("early in_ramp");
+
+    // a ramp start on pixel 0 while pixel 0 is still in flight
+    send_frame(0, 2, 0, 1, 1);
+    send_frame(0, 1, 1, 1, 0);
+    send_frame(0, 16, 0, 1, 1);
+    send_frame(0, 16, 1, 1, 0);
+    repeat (20)
+      idle_beat();
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("collision");
+
+    // the same order with a pause, after pixel 0 has left the pipeline
+    send_frame(0, 2, 0, 1, 1);
+    send_frame(0, 1, 1, 1, 0);
+    repeat (20)
+      idle_beat();
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("ramp start after a pause");
+
+    // early in_frame while the last-read records stream out
+    send_frame(0, 16, 0, 1, 1);
+    send_frame(0, 16, 1, 1, 0);
+    send_frame(0, 16, 2, 1, 0);
+    send_frame(0, 8, 3, 1, 0);
+    send_frame(0, 8, 0, 1, 0);
+    send_frame(8, 8, 1, 0, 0);
+    idle_beat();
+    drain();
+    check_counters();
+    check_status(STATUS_ACCEPTED);
+    note("early in_frame in the last-read frame");
+
+    spi_write(ADDRESS_FRAME_ERRORS, 16'hFFFF);
+    check_counters();
+    send_ramp(16, 4, RATE_RANDOM);
+    drain();
+    check_counters();
+    note("frame errors cleared, stream still processed");
+  endtask
+
+  // resets
+  task automatic resume_after_reset();
+    configure(4, 16, 16'hFFFF, 200, 0, 0);
+    fill_plain(16);
+    add_step(3, 2, 1000);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic soft_reset_mid_traffic(int bits, string what);
+    fill_plain(16);
+    add_step(7, 1, 2000);
+    fork
+      begin
+        #(575.0);
+        send_ramp(16, 4, RATE_FULL, 1);
+        send_filler_until_release(0.0);
+        all_or_none_next = 1;
+        send_ramp(16, 4, RATE_FULL);
+      end
+      begin
+        control_write(bits);
+        control_write(0);
+      end
+    join
+    drain();
+    check_all_or_none();
+    check_counters();
+    check_status(STATUS_COMMIT);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    note($sformatf("%s in mid-traffic, then a ramp in the first cycle after it", what));
+  endtask
+
+  task automatic test_resets();
+    int value;
+
+    configure(4, 16, 16'hFFFF, 200, 0, 0);
+    fill_plain(16);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    note("first ramp");
+
+    // rst_n in the last-read frame, then an SPI read and samples straight after
+    fork
+      begin
+        send_ramp(16, 4, RATE_FULL, 1);
+        send_ramp(16, 4, RATE_FULL);
+      end
+      begin
+        #(1080.0);
+        chip_reset(100.0);
+        spi_read(ADDRESS_ID, value);
+        if (value != 16'h4E52)
+          fail($sformatf("ID reads 0x%04h right after rst_n", value));
+      end
+    join
+    drain();
+    check_status();
+    check_counters();
+    check_register(ADDRESS_PIXELS, 4096, "PIXELS after rst_n");
+    resume_after_reset();
+    note("rst_n in mid-traffic");
+
+    // soft resets alone and together, each held for two transfers
+    soft_reset_mid_traffic(1, "INPUT_RESET");
+    soft_reset_mid_traffic(2, "PIPELINE_RESET");
+    soft_reset_mid_traffic(3, "both soft resets");
+
+    // overlapping soft resets, with register access while they hold
+    fork
+      begin
+        send_frame(0, 16, 0, 1, 1);
+        send_frame(0, 16, 1, 1, 0);
+        send_filler_until_release(0.0);
+        all_or_none_next = 1;
+        send_ramp(16, 4, RATE_FULL);
+      end
+      begin
+        #(400.0);
+        control_write(1);
+        control_write(3);
+        control_write(2);
+        check_register(ADDRESS_CONTROL, 2, "CONTROL");
+        spi_write(ADDRESS_RN, 300);
+        check_register(ADDRESS_RN, 300, "RN while a soft reset holds");
+        spi_write(ADDRESS_RN, 200);
+        control_write(0);
+      end
+    join
+    drain();
+    check_all_or_none();
+    check_counters();
+    note("overlapping soft resets");
+
+    // soft resets keep the registers and counters
+    send_frame(0, 4, 0, 1, 1);
+    send_frame(0, 4, 1, 1, 0);
+    idle_beat();
+    control_write(3);
+    control_write(0);
+    check_counters();
+    check_register(ADDRESS_READS, 4, "READS after soft resets");
+    check_register(ADDRESS_PIXELS, 16, "PIXELS after soft resets");
+    spi_write(ADDRESS_FRAME_ERRORS, 0);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    note("soft resets keep registers and counters");
+
+    // rst_n at its minimum length from a random point of the stream, released over a sample
+    for (int step = 0; step < 10; step++) begin
+      spi_write(ADDRESS_READS, 2);
+      spi_write(ADDRESS_PIXELS, 8);
+      spi_write(ADDRESS_COMMIT, 1);
+      fill_plain(8);
+      add_step(step % 8, 1, 500);
+      fork
+        begin
+          send_ramp(8, 2, RATE_FULL, 1);
+          send_ramp(8, 2, RATE_FULL, 1);
+          send_frame(0, 8, 0, 1, 1);
+          send_frame(0, 8, 1, 1, 0);
+          idle_beat();
+        end
+        begin
+          @(negedge in_clk);
+          #(700.0 + 2.0 * step + $urandom_range(7) * 20.0);
+          chip_reset(40.0);
+          #(5.0 * step);
+          spi_read(ADDRESS_ID, value);
+          if (value != 16'h4E52)
+            fail($sformatf("ID reads 0x%04h after a short rst_n", value));
+        end
+      join
+      drain();
+      check_status();
+    end
+    check_counters();
+    note("shortest rst_n over the phases of a sample");
+    resume_after_reset();
+
+    // INPUT_RESET released over the phases of a sample
+    for (int step = 0; step < 10; step++) begin
+      fork
+        begin
+          send_frame(0, 16, 0, 1, 1);
+          send_filler_until_release(40.0);
+          all_or_none_next = 1;
+          send_ramp(16, 4, RATE_FULL);
+        end
+        begin
+          @(negedge in_clk);
+          #(200.0 + step * 2.0);
+          control_write(1);
+          control_write(0);
+        end
+      join
+      drain();
+      check_all_or_none();
+    end
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("INPUT_RESET over the phases of a sample");
+
+    // stopped in_clk between the beats of a sample
+    fill_plain(16);
+    fork
+      begin
+        send_frame(0, 16, 0, 1, 1);
+        send_frame(0, 16, 1, 1, 0);
+        beat(1, 8'(ramp_data[0][2] >> 8), 1, 0);
+        @(posedge in_clk);
+        in_clk_run = 0;
+        #(3000.0);
+        in_clk_run = 1;
+        beat(1, 8'(ramp_data[0][2]), 0, 0);
+        push_sample(ramp_data[0][2], 1, 0);
+        send_frame(1, 15, 2, 0, 0);
+        send_frame(0, 16, 3, 1, 0);
+        idle_beat();
+      end
+      begin
+        #(1200.0);
+        check_status(STATUS_ACCEPTED);
+      end
+    join
+    drain();
+    check_counters();
+    note("in_clk stopped within a sample");
+
+    // INPUT_RESET while in_clk is stopped
+    @(posedge in_clk);
+    in_clk_run = 0;
+    #(200.0);
+    control_write(1);
+    control_write(0);
+    #(500.0);
+    in_clk_run = 1;
+    repeat (10)
+      idle_beat();
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("INPUT_RESET with in_clk stopped");
+  endtask
+
+  // memory BIST
+  task automatic test_bist();
+    realtime started;
+    configure(4, 16, 16'hFFFF, 200, 0, 0);
+    fill_plain(16);
+    add_step(2, 2, 1000);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+
+    // BIST with the pipeline empty, and a second start while it runs
+    bist_start_write();
+    started = spi_edge31_time;
+    check_status();
+    #(40000.0);
+    bist_start_write();
+    bist_running = 1;
+    wait_bist_done(started);
+    if ($realtime - started > 115000.0)
+      fail("a BIST start during a run restarted it");
+    check_status();
+    fill_plain(16);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("BIST with the pipeline empty");
+
+    // BIST started while the last-read records stream out
+    fill_plain(16);
+    add_step(9, 1, 1000);
+    fork
+      begin
+        #(425.0);
+        send_ramp(16, 4, RATE_FULL, 1);
+        send_ramp(16, 4, RATE_FULL, 1);
+        send_ramp(16, 4, RATE_FULL);
+      end
+      begin
+        bist_start_write();
+        started = spi_edge31_time;
+      end
+    join
+    wait_bist_done(started);
+    drain();
+    check_counters();
+    check_status();
+    fill_plain(16);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("BIST with samples in flight, then a ramp");
+  endtask
+
+  // registers
+  task automatic test_registers();
+    int value;
+    int unused;
+    int patterns [3] = '{16'hA5A5, 16'h5A5A, 16'hFFFF};
+    int masks [6] = '{16'h007F, 16'h1FFC, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
+
+    // reset values
+    check_register(ADDRESS_ID, 16'h4E52, "ID");
+    check_register(ADDRESS_CONTROL, 0, "CONTROL");
+    check_register(ADDRESS_COMMIT, 0, "COMMIT");
+    check_register(ADDRESS_READS, max_reads, "READS");
+    check_register(ADDRESS_PIXELS, 4096, "PIXELS");
+    check_register(ADDRESS_SATURATION, 16'hFFFF, "SATURATION");
+    check_register(ADDRESS_RN, 16'hFFFF, "RN");
+    check_register(ADDRESS_SN, 0, "SN");
+    check_register(ADDRESS_VG, 0, "VG");
+    check_register(ADDRESS_STATUS, 0, "STATUS");
+    check_register(ADDRESS_FRAME_ERRORS, 0, "FRAME_ERRORS");
+    check_register(ADDRESS_LOST, 0, "LOST");
+    check_register(ADDRESS_BIST, 0, "BIST");
+    check_register(ADDRESS_BIST_FAIL, 0, "BIST_FAIL");
+    check_register(7'h0E, 0, "unused");
+    check_register(7'h40, 0, "unused");
+    check_register(7'h7F, 0, "unused");
+    note("reset values");
+
+    // settings read back through their masks
+    foreach (patterns[i])
+      for (int address = ADDRESS_READS; address <= ADDRESS_VG; address++) begin
+        spi_write(address, patterns[i]);
+        check_register(address, patterns[i] & masks[address - ADDRESS_READS], "setting");
+      end
+
+    // reserved and read-only bits
+    spi_write(ADDRESS_CONTROL, 16'hFFFC);
+    check_register(ADDRESS_CONTROL, 0, "CONTROL reserved bits");
+    spi_write(ADDRESS_COMMIT, 16'hFFFE);
+    check_register(ADDRESS_COMMIT, 0, "COMMIT without bit 0");
+    spi_write(ADDRESS_ID, 0);
+    spi_write(ADDRESS_STATUS, 16'hFFFF);
+    spi_write(ADDRESS_BIST_FAIL, 16'hFFFF);
+    spi_write(7'h0E, 16'hFFFF);
+    check_register(ADDRESS_ID, 16'h4E52, "ID after a write");
+    check_register(ADDRESS_STATUS, 0, "STATUS after a write");
+    check_register(ADDRESS_BIST_FAIL, 0, "BIST_FAIL after a write");
+    check_register(7'h0E, 0, "unused after a write");
+    note("read and write of every register");
+
+    // short and long SPI frames
+    spi_write(ADDRESS_RN, 16'h1111);
+    spi_transfer(1, ADDRESS_RN, 16'h2222, unused, 31);
+    spi_transfer(1, ADDRESS_RN, 16'h3333, unused, 16);
+    spi_transfer(1, ADDRESS_RN, 16'h4444, unused, 1);
+    check_register(ADDRESS_RN, 16'h1111, "RN after short frames");
+    spi_transfer(0, ADDRESS_RN, 0, value, 20);
+    spi_transfer(1, ADDRESS_RN, 16'h5555, unused, 40);
+    model_write(ADDRESS_RN, 16'h5555);
+    check_register(ADDRESS_RN, 16'h5555, "RN after a frame of 40 edges");
+    spi_transfer(0, ADDRESS_RN, 0, value, 36);
+    if (value != 16'h5555)
+      fail($sformatf("a read of 36 edges gives 0x%04h", value));
+    note("short SPI frames ignored, long ones cut at 32 edges");
+
+    // clamps on commit
+    configure(1, 0, 16'hFFFF, 100, 0, 0);
+    check_status();
+    check_register(ADDRESS_COMMIT, 1, "COMMIT while waiting");
+    fill_plain(8);
+    add_step(3, 1, 1000);
+    send_ramp(8, 2, RATE_FULL);
+    drain();
+    check_status(STATUS_COMMIT);
+    check_register(ADDRESS_COMMIT, 0, "COMMIT after the ramp start");
+    configure(127, 5, 16'hFFFF, 100, 0, 0);
+    fill_plain(8);
+    add_step(4, 30, 1000);
+    send_ramp(8, max_reads, RATE_FULL);
+    drain();
+    check_counters();
+    note("clamps on commit");
+
+    // commit in mid-stream takes effect at the next ramp start
+    configure(4, 64, 16'hFFFF, 100, 0, 0);
+    fill_plain(64);
+    for (int p = 0; p < 64; p += 5)
+      add_step(p, 2, 600);
+    send_ramp(64, 4, RATE_FULL);
+    drain();
+    fork
+      begin
+        send_ramp(64, 4, RATE_SLOW, 1);
+        send_ramp(12, 3, RATE_FULL);
+      end
+      begin
+        #(2000.0);
+        spi_write(ADDRESS_READS, 3);
+        spi_write(ADDRESS_PIXELS, 12);
+        check_status(STATUS_COMMIT);
+        spi_write(ADDRESS_COMMIT, 1);
+        check_status(STATUS_COMMIT | STATUS_ACCEPTED);
+        spi_write(ADDRESS_RN, 16'hFFFF);
+        spi_write(ADDRESS_COMMIT, 1);
+        check_register(ADDRESS_COMMIT, 1, "COMMIT while waiting");
+      end
+    join
+    drain();
+    check_counters();
+    check_status(STATUS_COMMIT);
+    send_ramp(12, 3, RATE_FULL);
+    drain();
+    note("commit in mid-stream");
+
+    // clear-on-write counters
+    configure(4, 16, 16'hFFFF, 100, 0, 0);
+    fill_plain(16);
+    for (int i = 0; i < 3; i++) begin
+      send_frame(0, 4, 0, 1, 1);
+      send_frame(0, 4, 1, 1, 0);
+    end
+    idle_beat();
+    check_counters();
+    if (frame_errors != 3)
+      fail("model: three early frames should count three frame errors");
+    spi_write(ADDRESS_FRAME_ERRORS, 16'h1234);
+    spi_write(ADDRESS_LOST, 16'h0001);
+    check_counters();
+    note("counters cleared on write");
+  endtask
+
+  // random settings and data
+  task automatic test_random();
+    int reads;
+    int pixels;
+    int kind;
+    int base;
+    int slope;
+
+    for (int setting = 0; setting < 6; setting++) begin
+      reads = $urandom_range(12, 2);
+      if ($urandom_range(7) == 0)
+        reads = $urandom_range(max_reads + 3, max_reads - 4);
+      if ($urandom_range(9) == 0)
+        reads = $urandom_range(1);
+      pixels = 4 * $urandom_range(8, 2);
+      if ($urandom_range(5) == 0)
+        pixels = $urandom_range(11);
+      configure(reads, pixels,
+                ($urandom_range(2) == 0) ? $urandom_range(65535, 20000) : 16'hFFFF,
+                ($urandom_range(3) == 0) ? $urandom_range(65535) : $urandom_range(2000),
+                ($urandom_range(1) == 0) ? $urandom_range(4000) : 0,
+                ($urandom_range(2) == 0) ? $urandom_range(65535) : (($urandom_range(1) == 0) ? $urandom_range(8192) : 0));
+      reads = clamp_settings(written).reads;
+      pixels = clamp_settings(written).pixels;
+      junk_enable = $urandom_range(1);
+
+      for (int ramp = 0; ramp < 2; ramp++) begin
+        for (int p = 0; p < pixels; p++) begin
+          kind = $urandom_range(5);
+          base = $urandom_range(60000);
+          slope = int'($urandom_range(400)) - 100;
+          if (kind == 1)
+            slope = $urandom_range(4000);
+          if (kind == 2)
+            slope = -int'($urandom_range(2000));
+          fill_line(p, base, slope);
+          for (int r = 0; r < reads; r++) begin
+            if (kind == 3)
+              ramp_data[p][r] = $urandom_range(65535);
+            else
+              ramp_data[p][r] = clip(ramp_data[p][r] + int'($urandom_range(40)) - 20);
+            if ($urandom_range(9) == 0)
+              add_step(p, r, int'($urandom_range(10000)) - 3000);
+          end
+        end
+        send_ramp(pixels, reads, RATE_RANDOM, ramp == 0);
+      end
+      drain(300.0);
+      note($sformatf("random set %0d: %0d reads, %0d pixels, saturation %0d, RN %0d, SN %0d, VG %0d", setting,
+                     reads, pixels, working.saturation, working.rn, working.sn, working.vg));
+    end
+    junk_enable = 0;
+    check_counters();
+  endtask
+
+  // run
+  initial begin
+    clk = 0;
+    in_clk = 0;
+    rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    in_data = 0;
+    in_valid = 0;
+    in_frame = 0;
+    in_ramp = 0;
+    spi_sck = 0;
+    spi_csn = 1;
+    spi_mosi = 0;
+    in_clk_run = 1;
+    junk_enable = 0;
+    word0 = 0;
+    word0_cycle = 0;
+    out_cycle = 0;
+    records_checked = 0;
+    records_skipped = 0;
+    samples_sent = 0;
+    spi_edge31_time = 0.0;
+    release_flag = 0;
+    release_at_edge31 = 0;
+    mark_at_edge31 = 0;
+    bist_running = 0;
+    bist_done = 0;
+    bist_passed = 0;
+    current_group = 0;
+    all_or_none_next = 0;
+    expected_q.delete();
+    for (int g = 0; g < GROUP_LIMIT; g++) begin
+      group_all_or_none[g] = 0;
+      group_closed[g] = 0;
+      group_count[g] = 0;
+      group_received[g] = 0;
+      group_first_cycle[g] = 0;
+      group_last_cycle[g] = 0;
+      group_latency_min[g] = 0.0;
+      group_latency_max[g] = 0.0;
+      group_last_time[g] = 0.0;
+      group_jumps[g] = 0;
+    end
+    for (int p = 0; p < 256; p++)
+      for (int r = 0; r < 64; r++)
+        ramp_data[p][r] = 0;
+    for (int p = 0; p < 4096; p++)
+      model_record[p] = 0;
+    jump_flags = 0;
+    tested_differences = 0;
+
+    test_name = "full_load";
+    seed = 1;
+    period = 10.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    in_phase = real'($urandom_range(999)) * period / 1000.0;
+    spi_half = 25.0;
+    window = 400.0;
+    collision_window = 7.0 * period;
+    watchdog_ns = 2000000.0;
+    note($sformatf("seed %0d, clk period %0.2f ns, in_clk phase %0.3f ns", seed, period, in_phase));
+
+    fork
+      run_clk();
+      run_in_clk();
+      run_watchdog();
+    join_none
+
+    // chip reset
+    model_chip_reset();
+    #(100.0);
+    rst_n = 1;
+    #(3.0 * period);
+    monitor_on = 1;
+    learn_max_reads();
+    model_chip_reset();
+    note($sformatf("out of reset, MAX_READS %0d", max_reads));
+
+    case (test_name)
+      "full_load": test_full_load();
+      "idle": test_idle();
+      "quarter_rate": test_quarter_rate();
+      "jumps": test_jumps();
+      "noise": test_noise();
+      "frames": test_frames();
+      "resets": test_resets();
+      "bist": test_bist();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    check_all_or_none();
+    #(1000.0);
+    if (expected_q.size() != 0 || have_word0)
+      fail("records left at the end");
+    note($sformatf("%0d samples sent, %0d records checked, %0d dropped by resets", samples_sent, records_checked,
+                   records_skipped));
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
