@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/newburgh
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/newburgh/base
@@ -41,7 +42,7 @@ PLACE_INPUTS := $(BUILD)/global_place.stamp
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk $(SCRIPTS)/cts_post.tcl
 GRT_INPUTS := $(BUILD)/cts.stamp flow/route.mk $(SCRIPTS)/global_route_pre.tcl
 
-.PHONY: all synth floorplan global_place place cts grt ci-flow check-floorplan picture clean FORCE
+.PHONY: all synth floorplan global_place place cts grt ci-flow ci check-floorplan picture clean FORCE
 .DEFAULT_GOAL := all
 all: grt
 
@@ -117,12 +118,16 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp $(BUILD)/cts.odb
 check-floorplan: $(BUILD)/place.odb
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/place.odb flow/config.mk
 
+# Run the sign-off groups that need no layout, the flow through placement with its floorplan
+# check, and the early constraint and tap checks on the placed design.
+ci: ci-flow
+	signoff run signoff/newburgh.toml --only lock,design,bench
+	signoff run signoff/newburgh.toml --early $(BUILD)/place.odb
+
 # layout picture of the latest routed stage
-$(BUILD)/layout.png: $(BUILD)/grt.odb $(SCRIPTS)/render_layout.py
-	echo 'read_db $(BUILD)/grt.odb; write_def $(BUILD)/grt.def' >$(BUILD)/write_def.tcl
-	openroad -no_init -exit $(BUILD)/write_def.tcl
-	klayout -zz -rd layout=$(BUILD)/grt.def -rd picture=$@ -rd platform=$(PLATFORM_DIR) \
-		-r $(SCRIPTS)/render_layout.py
+$(BUILD)/layout.png: $(BUILD)/grt.odb $(SCRIPTS)/layout_picture.tcl
+	LAYOUT_DB=$(BUILD)/grt.odb PICTURE=$@ xvfb-run -a openroad -no_init -exit $(SCRIPTS)/layout_picture.tcl
+	test -s $@
 picture: $(BUILD)/layout.png
 
 clean:

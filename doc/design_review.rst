@@ -74,8 +74,11 @@ and run through ``signoff run signoff/newburgh.toml --only bench``.
      - Changed by the second review (case S1): the pool now sums Q/N and
        D(m) = m(m² - 1)/6, which is the pooled least-squares fit with an
        offset per segment, and fits the 48-bit record.
-     - ``+test=jumps`` (the two-segment ramp gives 214/21);
-       ``tests/test_noise_model.py``
+     - ``tests/test_noise_model.py`` (the pooled fit gives 214/21);
+       ``+test=jumps`` (the two segments in the other order, because the
+       fix of finding 1 discards a two-read first segment: the record gives
+       243/21 in units of N/8, that is 10.125 from the 3 fraction bits of
+       the pool)
    * - 7
      - Two fold products were formed for every sample where one multiply
        suffices.

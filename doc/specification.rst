@@ -133,8 +133,8 @@ index r:
 T1 is k\ :sup:`2` times the variance of e under read noise and shot noise,
 with ``RN`` = 2k\ :sup:`2`\ σ\ :sup:`2` and ``SN`` = 256 k\ :sup:`2`/g for a
 read noise of σ DN and a gain of g electrons per DN. Under read noise alone,
-e has the variance 2σ\ :sup:`2`\ (n\ :sup:`2` + n + 1), and under shot noise
-of λ DN per read it has λn(n + 1). T2 is the same variance estimated from the
+e has the variance 2σ\ :sup:`2`\ (n\ :sup:`2` + n + 1). Under shot noise of
+s DN per read it has n(n + 1)s/g, which is (n + 1) S1/g because S1 = ns. T2 is the same variance estimated from the
 segment's own differences, c(n)(n SQ - S1\ :sup:`2`) with c(n) = (n + 1)/(n -
 1), weighted by ``VG``/256 = k\ :sup:`2`. It applies from the third difference
 of a segment on. A fold of a segment of m reads adds F(Q) = floor(Q R(N) /
@@ -182,9 +182,13 @@ t̄)\ :sup:`2`, so ``pool_num`` x N / (8 ``pool_den``) = ΣQ / ΣD is the
 least-squares slope of one line fitted to all folded segments, each with its
 own offset. Under read noise σ its variance is 12σ\ :sup:`2` / Σ m(m\ :sup:`2`
 - 1), the least for any unbiased linear estimate of this model. Dividing by N
-through R(N) keeps ``pool_num`` in 25 bits. The rounding of R(N) and of each
-fold adds at most about 2\ :sup:`-16` relative and 1/8 absolute error per
-fold.
+through R(N) keeps ``pool_num`` in 25 bits. The rounding of R(N) adds at most
+about 2\ :sup:`-16` relative error, and the floor of each fold loses less than
+one unit of ``pool_num``, which is at most N/(8 ``pool_den``) DN per read in
+the slope. For a clean 64-read ramp that is 1.8 x 10\ :sup:`-4` DN per read.
+For the segments {100, 110, 120, 130, 140} and {1000, 1014} of a 7-read ramp,
+whose pooled fit is 214/21 = 10.19, the record gives 243 x 7 / (8 x 21) =
+10.125.
 
 Bank schedule and pipeline
 --------------------------

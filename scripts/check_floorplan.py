@@ -18,6 +18,8 @@ PIN_SIDES = [
     (r"^(spi_|rst_n$|test_mode$|scan_en$)", "south"),
 ]
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+# seal ring offset, bond pad and pad cell, from the die edge to the inner edge of the pads
+PAD_RING_DEPTH = 70 + 70 + 180
 
 failures = []
 
@@ -60,7 +62,7 @@ die = block.getDieArea()
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().getName() == SRAM]
 
-# utilization
+# measure the utilization
 print("utilization (macros and cells over the core)")
 cell_area = 0
 for inst in insts:
@@ -76,7 +78,7 @@ check(die.dx() == die.dy(), "the die is square")
 check(TARGET_UTILIZATION - 6.0 <= utilization <= TARGET_UTILIZATION + 0.5,
       f"utilization {utilization:.1f}% within {TARGET_UTILIZATION - 6.0:.0f}% to {TARGET_UTILIZATION + 0.5:.1f}%")
 
-# macro rows and orientation
+# check the macro rows and orientation
 print("macros")
 check(len(macros) == 12, f"{len(macros)} macros of {SRAM}, expected 12")
 row_tops = sorted({inst.getBBox().yMax() for inst in macros}, reverse=True)
@@ -104,7 +106,7 @@ for inst in macros:
     check(core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax(),
           f"{name} lies inside the core")
 
-# keep-outs
+# check the keep-outs
 print("keep-outs")
 halo = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
 check(halo > 0, f"MACRO_PLACE_HALO {halo} um")
@@ -135,9 +137,9 @@ for inst in insts:
             intruders.append(inst.getName())
 check(not intruders, f"{len(intruders)} cells placed over a macro {intruders[:3]}")
 
-# pad sides
+# check the pad sides
 print("pad sides")
-ring = 320 * dbu
+ring = PAD_RING_DEPTH * dbu
 for port in block.getBTerms():
     name = port.getName()
     if port.getSigType() != "SIGNAL":
@@ -165,7 +167,7 @@ if len(row0) == 3:
     centre = (clk_pad.xMin() + clk_pad.xMax()) / 2
     check(row0[0].xMax() < centre < row0[1].xMin(), "clk pad stands above the west alley")
 
-# routing layers
+# check the signal layers
 print("routing layers")
 minimum = settings.get("MIN_ROUTING_LAYER")
 maximum = settings.get("MAX_ROUTING_LAYER")

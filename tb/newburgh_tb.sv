@@ -97,6 +97,7 @@ module newburgh_tb;
   bit all_or_none_next;
   bit group_all_or_none [GROUP_LIMIT];
   bit group_closed [GROUP_LIMIT];
+  bit group_reported [GROUP_LIMIT];
   int group_count [GROUP_LIMIT];
   int group_received [GROUP_LIMIT];
   int group_first_cycle [GROUP_LIMIT];
@@ -199,6 +200,17 @@ module newburgh_tb;
     foreach (expected_q[i])
       if (expected_q[i].pushed >= since)
         expected_q[i].optional = 1;
+  endfunction
+
+  // drop records that a reset or BIST has taken for certain
+  function automatic void purge_optional();
+    expected_t kept [$];
+    foreach (expected_q[i])
+      if (expected_q[i].optional)
+        group_closed[expected_q[i].group] = 1;
+      else
+        kept.push_back(expected_q[i]);
+    expected_q = kept;
   endfunction
 
   function automatic bit has_mandatory();
@@ -317,9 +329,14 @@ module newburgh_tb;
   endtask
 
   function automatic void check_all_or_none();
-    for (int g = 1; g <= current_group; g++)
+    for (int g = 1; g <= current_group; g++) begin
       if (group_all_or_none[g] && group_received[g] != 0 && group_received[g] != group_count[g])
         fail($sformatf("ramp %0d after a reset gave %0d of %0d records", g, group_received[g], group_count[g]));
+      if (group_all_or_none[g] && !group_reported[g])
+        note($sformatf("ramp %0d, started as the reset ended, was %0s", g,
+                       (group_received[g] != 0) ? "taken" : "ignored"));
+      group_reported[g] = 1;
+    end
   endfunction
 
   // input port
@@ -437,6 +454,44 @@ module newburgh_tb;
       fill_line(p, 1000 + 37 * p, 20 + p % 11);
   endfunction
 
+  // widest read toward a limit that the jump test still lets join the segment
+  function automatic int widest_read(pixel_state_t s, int limit);
+    int low;
+    int high = limit;
+    int middle;
+    low = s.last_read;
+    if (s.seg_reads > 0)
+      low = clip(s.last_read + (s.last_read - s.first_read) / s.seg_reads);
+    if (jump_test(s, low))
+      return s.last_read;
+    while (high - low > 1 || low - high > 1) begin
+      middle = (low + high) / 2;
+      if (jump_test(s, middle))
+        high = middle;
+      else
+        low = middle;
+    end
+    return low;
+  endfunction
+
+  // swing a pixel between the rails so that seg_sq saturates without a jump
+  function automatic bit fill_swing(int pixel, int reads);
+    logic [47:0] unused;
+    settings_t kept = working;
+    int scratch = PIXEL_LIMIT - 1;
+    working = clamp_settings(written);
+    ramp_data[pixel][0] = 30000;
+    ramp_data[pixel][1] = 30100;
+    void'(model_update(scratch, ramp_data[pixel][0], 0, unused));
+    void'(model_update(scratch, ramp_data[pixel][1], 1, unused));
+    for (int r = 2; r < reads; r++) begin
+      ramp_data[pixel][r] = widest_read(pixel_state[scratch], (r % 2) ? 65534 : 0);
+      void'(model_update(scratch, ramp_data[pixel][r], r, unused));
+    end
+    working = kept;
+    return pixel_state[scratch].seg_sq == SEG_SQ_LIMIT && pixel_state[scratch].seg_reads == reads - 1;
+  endfunction
+
   function automatic real gaussian();
     real u1 = (real'($urandom) + 1.0) / 4294967297.0;
     real u2 = (real'($urandom) + 1.0) / 4294967297.0;
@@ -537,6 +592,7 @@ module newburgh_tb;
       if (value & 2)
         cut_allowed = 1;
     end else begin
+      purge_optional();
       release_at_edge31 = 1;
     end
     spi_transfer(1, ADDRESS_CONTROL, value, unused);
@@ -570,6 +626,7 @@ module newburgh_tb;
     bist_done = 0;
     bist_passed = 0;
     #(length);
+    purge_optional();
     rst_n = 1;
   endtask
 
@@ -591,6 +648,7 @@ module newburgh_tb;
     end
     if (!(value & STATUS_PASSED) || (value & STATUS_RUNNING))
       fail($sformatf("BIST ended with STATUS 0x%04h", value));
+    purge_optional();
     issue_hold = 0;
     bist_running = 0;
     bist_done = 1;
@@ -794,6 +852,15 @@ module newburgh_tb;
     note($sformatf("%0d-read ramp, pixel 1 has %0d jumps", max_reads, record_jumps(model_record[1])));
     if (record_jumps(model_record[1]) != (max_reads - 1) / 2)
       fail("model: a jump on every second read should count (MAX_READS - 1) / 2 jumps");
+
+    // squared differences saturating within one segment
+    configure(max_reads, 8, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF);
+    fill_plain(8);
+    if (!fill_swing(3, max_reads))
+      fail("model: the swing case does not saturate seg_sq");
+    send_ramp(8, max_reads, RATE_FULL);
+    drain();
+    note($sformatf("seg_sq saturated without a jump, record %s", decode(model_record[3])));
 
     // segment-variance threshold, the same data with VG off and on
     for (int pass = 0; pass < 2; pass++) begin
@@ -1119,7 +1186,14 @@ module newburgh_tb;
     end
     check_counters();
     note("shortest rst_n over the phases of a sample");
+
+    // shortest rst_n while both soft resets hold
+    control_write(3);
+    chip_reset(40.0);
+    check_register(ADDRESS_CONTROL, 0, "CONTROL after rst_n");
+    check_status();
     resume_after_reset();
+    note("shortest rst_n with both soft resets held");
 
     // INPUT_RESET released over the phases of a sample
     for (int step = 0; step < 10; step++) begin
@@ -1459,6 +1533,7 @@ module newburgh_tb;
     for (int g = 0; g < GROUP_LIMIT; g++) begin
       group_all_or_none[g] = 0;
       group_closed[g] = 0;
+      group_reported[g] = 0;
       group_count[g] = 0;
       group_received[g] = 0;
       group_first_cycle[g] = 0;

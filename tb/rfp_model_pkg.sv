@@ -48,7 +48,8 @@ package rfp_model_pkg;
   int frame_errors;
   int lost;
 
-  // last three issued samples, for the in-flight check
+  // last three issued samples, for the in-flight check. A sample collides only while its pixel
+  // is still within three issue slots, so the window is a time and a paused stream clears it.
   int history_pixel [3];
   realtime history_time [3];
   bit history_valid [3];
@@ -310,6 +311,7 @@ package rfp_model_pkg;
     if (issue_hold)
       return SAMPLE_DROPPED;
 
+    // an early in_ramp that also collides counts twice
     if (ramp) begin
       if (accepted && !ramp_complete())
         count_frame_error();
