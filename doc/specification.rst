@@ -350,3 +350,67 @@ leave on ``out_data[3:0]`` in test mode. In test mode a clock mux at the
 ``in_clk`` and ``spi_sck`` roots selects ``clk``, the reset synchronizers are
 bypassed by ``rst_n``, and ``scan_en`` opens every clock gate. The SRAM
 enables are held low in test mode, so that scan never operates a macro.
+
+Floorplan
+---------
+
+The die is square and set by the core. The twelve macros take 12 x 784.48 x 336.46 um = 3.17
+mm² and the standard cells about 0.70 mm² after the clock tree and repair, so 52% utilization
+needs a core of about 7.4 mm². The core is 2,740 um a side (7.50 mm²), and with 180 um I/O cells,
+70 um bond pads and the 70 um seal-ring offset on each side the die is 3,460 um.
+
+.. code-block:: text
+
+   north: clk pad above the west alley, root clock gates below it
+   +------------------------------------------------------------------+
+   |  B0.0 R0   |w|  B0.1 R0   |e|  B0.2 R0    pins face down          |
+   |  north band (200 um): capture and write registers of banks 0, 1  |
+   |  B1.0 MX   |w|  B1.1 MX   |e|  B1.2 MX    pins face up            |
+   |  centre band (930 um): input, issue, update, close, formatter,   |
+   |  SPI, registers and BIST controller                              |
+   |  B2.0 R0   |w|  B2.1 R0   |e|  B2.2 R0    pins face down          |
+   |  south band (200 um): capture and write registers of banks 2, 3  |
+   |  B3.0 MX   |w|  B3.1 MX   |e|  B3.2 MX    pins face up            |
+   +------------------------------------------------------------------+
+   south: SPI, reset and test pads below the east alley
+
+The three macro columns take 2,353 um of the width, and two alleys of 130 um (w and e) and
+margins of 63 um take the rest. The four rows take 1,346 um of the height, and the bands share
+the remaining 1,390 um less two cell rows at each core edge, which keep the outer rails whole.
+One 192-bit read bus and one 192-bit write bus with their addresses and enables cross rows B1
+and B2 for each band, about 440 nets through each pair of alleys. Signals route on Metal1 to
+Metal5 and never over a macro. The grid uses Metal5 stripes over the macros, crossing their Metal4
+supply pins, and TopMetal1 and TopMetal2 straps and the core ring.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - setup
+     - 10 ns period, 0.3 ns uncertainty, 5% derate, slow corner, every mode
+   * - hold
+     - 0.05 ns uncertainty, slow and fast corners
+   * - SRAM read path at t2
+     - 10 - 7.72 (clock to ``A_DOUT`` with derate) - 0.3 - setup, about 1.6 ns
+   * - input port
+     - 4.5 ns max, 1.0 ns min against ``in_clk`` at its pin
+   * - output port
+     - 4.0 ns max, 0 ns min against ``out_clk`` at its pin, 8 pF; the data paths carry 0.5 ns
+       (fast) to 1.1 ns (slow) of added delay for hold, because the pad's rise arc, which
+       ``out_clk`` takes, is slower than its fall arc
+   * - SPI
+     - 20 ns in, 22 ns out against ``spi_sck``; ``spi_miso`` is launched on the rising edge,
+       so its budget gets a full period
+   * - scan shift
+     - 50 ns, four chains balanced within one flop
+   * - clock tree
+     - insertion at most 3.5 ns from the pad, skew at most 0.6 ns over all sinks
+   * - power
+     - idle at most 15% and a quarter-rate stream at most 40% of full load; 92% of flops behind
+       a clock gate
+   * - static drop
+     - 1.6% of 1.2 V at full load on VDD and VSS, which is 2% at 1.25 times full-load power
