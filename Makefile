@@ -121,7 +121,8 @@ check-floorplan: $(BUILD)/place.odb
 # Run the sign-off groups that need no layout, the flow through placement with its floorplan
 # check, and the early constraint and tap checks on the placed design.
 ci: ci-flow
-	signoff run signoff/newburgh.toml --only lock,design,bench
+	python3 -m pytest -q tests
+	signoff run signoff/newburgh.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
 	signoff run signoff/newburgh.toml --early $(BUILD)/place.odb
 
 # layout picture of the latest routed stage
