@@ -171,7 +171,8 @@ A frame error is counted in ``FRAME_ERRORS`` for each of these cases:
        frame start can cause it)
      - dropped, ramp abandoned
 
-An abandoned ramp sends no further records. Records already in the pipeline
+A sample counts at most one frame error, even where several cases apply. An
+abandoned ramp sends no further records. Records already in the pipeline
 are sent. Dropped samples of a ramp that is not accepted are not errors.
 
 Output port
@@ -316,8 +317,9 @@ as 0.
      - ``STATUS``
      - read
      - 0x0000
-     - bit 0 commit waiting, bit 1 ramp accepted, bit 2 BIST running, bit 3
-       BIST done, bit 4 BIST passed
+     - bit 0 commit waiting, bit 1 ramp accepted (set by an accepted ramp start,
+       cleared by any event that abandons the ramp, still set after the ramp
+       completes), bit 2 BIST running, bit 3 BIST done, bit 4 BIST passed
    * - 0x0A
      - ``FRAME_ERRORS``
      - read, write clears
@@ -339,6 +341,9 @@ as 0.
      - 0x0000
      - bit 3b + c is set when the macro of bank b, column c failed its last
        BIST run
+
+A frame error or a lost sample is counted within 200 ns of the second beat of
+its sample.
 
 Settings
 ~~~~~~~~
@@ -453,4 +458,8 @@ Modes
 
 In test mode every register is clocked from ``clk``, the asynchronous resets
 come from ``rst_n`` directly, every clock gate is open while ``scan_en`` is
-high, and the SRAM enables are held low.
+high, and the SRAM enables are held low. With ``scan_en`` low in test mode the chip
+captures as in operation, without its SRAMs, and ``out_data[3:0]`` carry the
+scan outputs. The SPI slave is clocked from ``clk`` in test mode, so write the
+settings before you raise ``test_mode``, and change ``test_mode`` only while
+the chip is idle.

@@ -75,6 +75,7 @@ module newburgh_tb;
   string test_name;
   int seed;
   real period;
+  real in_period;
   real in_phase;
   real spi_half;
   real window;
@@ -86,6 +87,9 @@ module newburgh_tb;
   // expected records
   typedef struct {
     logic [47:0] record;
+    logic [47:0] alternative;
+    bit has_alternative;
+    bit any_value;
     int pixel;
     int group;
     bit optional;
@@ -120,8 +124,20 @@ module newburgh_tb;
   int records_skipped;
   int samples_sent;
 
+  // records whose value the chip may not define (test mode), and records with two valid outcomes
+  bit framing_only = 0;
+  bit choice_mode = 0;
+  settings_t choice_settings;
+  int choice_taken = 0;
+
   // SPI state
+  realtime spi_edge7_time;
   realtime spi_edge31_time;
+  logic [31:0] spi_tail;
+  bit spi_tail_on = 0;
+
+  // bench times of the samples that the model counted as frame errors
+  realtime error_times [$];
   bit release_flag;
   bit release_at_edge31;
   bit mark_at_edge31;
@@ -131,8 +147,13 @@ module newburgh_tb;
   bit bist_done;
   bit bist_passed;
 
+  // Loops over ramp_data run to these variables, because Verilator unrolls a loop with constant bounds at
+  // every call site of its task, which makes the build several times longer.
   int ramp_data [0:255][0:63];
+  int ramp_depth;
+  int ramp_width;
   logic [47:0] model_record [0:4095];
+  int record_slots;
 
   // failure and progress
   function automatic void fail(string reason);
@@ -165,7 +186,7 @@ module newburgh_tb;
   task automatic run_in_clk();
     #(in_phase);
     forever begin
-      #(period / 2.0);
+      #(in_period / 2.0);
       if (in_clk_run || in_clk)
         in_clk = ~in_clk;
     end
@@ -177,9 +198,13 @@ module newburgh_tb;
   endtask
 
   // scoreboard
-  function automatic void expect_record(logic [47:0] record, int pixel);
+  function automatic void expect_record(logic [47:0] record, int pixel, bit has_alternative = 0,
+                                       logic [47:0] alternative = 48'd0);
     expected_t entry;
     entry.record = record;
+    entry.alternative = alternative;
+    entry.has_alternative = has_alternative;
+    entry.any_value = framing_only;
     entry.pixel = pixel;
     entry.group = current_group;
     entry.optional = group_all_or_none[current_group] || optional_mode;
@@ -225,7 +250,7 @@ module newburgh_tb;
     int g;
     realtime latency;
 
-    while (expected_q.size() > 0 && expected_q[0].optional && expected_q[0].record != record) begin
+    while (expected_q.size() > 0 && expected_q[0].optional && !record_matches(expected_q[0], record)) begin
       note($sformatf("record of pixel %0d in ramp %0d not sent", expected_q[0].pixel, expected_q[0].group));
       group_closed[expected_q[0].group] = 1;
       records_skipped++;
@@ -236,9 +261,17 @@ module newburgh_tb;
       fail($sformatf("unexpected record %s", decode(record)));
 
     head = expected_q[0];
-    if (head.record != record)
+    if (!record_matches(head, record))
       fail($sformatf("record of pixel %0d: expected %s, got %s", head.pixel, decode(head.record),
                      decode(record)));
+
+    // settle which outcome a ramp with two valid outcomes took
+    if (head.has_alternative && head.record != head.alternative) begin
+      if (choice_taken == 0)
+        choice_taken = (record == head.record) ? 1 : 2;
+      else if (choice_taken != ((record == head.record) ? 1 : 2))
+        fail($sformatf("record of pixel %0d mixes the settings before and after a commit", head.pixel));
+    end
 
     g = head.group;
     if (group_closed[g])
@@ -263,6 +296,14 @@ module newburgh_tb;
     group_last_cycle[g] = last_cycle;
     group_last_time[g] = $realtime;
   endtask
+
+  function automatic bit record_matches(expected_t entry, logic [47:0] record);
+    if (entry.any_value)
+      return 1;
+    if (entry.record == record)
+      return 1;
+    return entry.has_alternative && entry.alternative == record;
+  endfunction
 
   task automatic cut_record();
     if (!cut_allowed)
@@ -302,10 +343,24 @@ module newburgh_tb;
         end
         if (out_first)
           fail("out_first without out_valid");
-        if (out_data != 0)
+        if ((test_mode ? {out_data[23:4], 4'h0} : out_data) != 0)
           fail($sformatf("out_data %06h between records", out_data));
       end
     end
+  end
+
+  // Check that out_clk is clk forwarded in phase. This holds in zero-delay simulation only, where the
+  // forwarding path has no delay.
+  always @(posedge clk) begin
+    #(period / 4.0);
+    if (monitor_on && out_clk !== 1'b1)
+      fail("out_clk low a quarter period after a rising edge of clk");
+  end
+
+  always @(negedge clk) begin
+    #(period / 4.0);
+    if (monitor_on && out_clk !== 1'b0)
+      fail("out_clk high a quarter period after a falling edge of clk");
   end
 
   // wait for every expected record, then drop those that a reset or BIST may have taken
@@ -339,9 +394,12 @@ module newburgh_tb;
     end
   endfunction
 
-  // input port
+  // input port, clocked from clk in test mode
   task automatic beat(bit valid, logic [7:0] data, bit frame, bit ramp);
-    @(negedge in_clk);
+    if (test_mode)
+      @(negedge clk);
+    else
+      @(negedge in_clk);
     in_valid = valid;
     in_data = data;
     in_frame = frame;
@@ -355,31 +413,87 @@ module newburgh_tb;
       beat(0, 8'h00, 0, 0);
   endtask
 
+  // Samples and SPI transfers are each driven by one process, which the tasks below call. Verilator
+  // inlines tasks at every call site, and one copy of these bodies keeps its build short.
+  bit sample_busy = 0;
+  bit sample_beats;
+  logic [15:0] sample_value;
+  bit sample_frame;
+  bit sample_ramp;
+  int sample_mid_gap;
+  int sample_after_gap;
+
+  initial begin
+    forever begin
+      wait (sample_busy);
+      if (sample_beats) begin
+        beat(1, 8'(sample_value >> 8), sample_frame, sample_ramp);
+        repeat (sample_mid_gap)
+          idle_beat();
+        beat(1, 8'(sample_value), 0, 0);
+      end
+      model_push(sample_value, sample_frame, sample_ramp);
+      if (sample_beats)
+        repeat (sample_after_gap)
+          idle_beat();
+      sample_busy = 0;
+    end
+  end
+
+  task automatic send_sample(int y, bit frame, bit ramp, int mid_gap = 0, int after_gap = 0);
+    sample_beats = 1;
+    sample_value = 16'(y);
+    sample_frame = frame;
+    sample_ramp = ramp;
+    sample_mid_gap = mid_gap;
+    sample_after_gap = after_gap;
+    sample_busy = 1;
+    wait (!sample_busy);
+  endtask
+
+  // model a sample whose beats were driven by hand
   task automatic push_sample(int y, bit frame, bit ramp);
+    sample_beats = 0;
+    sample_value = 16'(y);
+    sample_frame = frame;
+    sample_ramp = ramp;
+    sample_busy = 1;
+    wait (!sample_busy);
+  endtask
+
+  task automatic model_push(int y, bit frame, bit ramp);
     sample_action_t action;
     bit has_record;
     logic [47:0] record;
+    logic [47:0] alternative;
+    pixel_state_t kept_state;
+    settings_t kept_working;
     int pixel;
     int read;
+    int errors_before = frame_errors;
+
+    // keep the state of the pixel that this sample will update, for the other outcome
+    kept_state = pixel_state[(ramp || frame) ? 0 : next_pixel % PIXEL_LIMIT];
     action = model_sample(y, frame, ramp, $realtime, has_record, record, pixel, read);
+    if (frame_errors != errors_before)
+      error_times.push_back($realtime);
     if (action == SAMPLE_ISSUED && ramp)
       start_group();
-    if (has_record) begin
+    if (has_record && choice_mode) begin
+      pixel_state_t taken_state = pixel_state[pixel];
+      kept_working = working;
+      working = choice_settings;
+      pixel_state[pixel] = kept_state;
+      void'(model_update(pixel, y, read, alternative));
+      working = kept_working;
+      pixel_state[pixel] = taken_state;
+      expect_record(record, pixel, 1, alternative);
+      model_record[pixel] = record;
+    end else if (has_record) begin
       expect_record(record, pixel);
       model_record[pixel] = record;
     end
     samples_sent++;
-  endtask
-
-  task automatic send_sample(int y, bit frame, bit ramp, int mid_gap = 0, int after_gap = 0);
-    logic [15:0] value = 16'(y);
-    beat(1, value[15:8], frame, ramp);
-    repeat (mid_gap)
-      idle_beat();
-    beat(1, value[7:0], 0, 0);
-    push_sample(y, frame, ramp);
-    repeat (after_gap)
-      idle_beat();
   endtask
 
   task automatic rate_gaps(int rate, output int mid_gap, output int after_gap);
@@ -440,12 +554,12 @@ module newburgh_tb;
   endfunction
 
   function automatic void fill_line(int pixel, int base, int slope);
-    for (int r = 0; r < 64; r++)
+    for (int r = 0; r < ramp_depth; r++)
       ramp_data[pixel][r] = clip(base + slope * r);
   endfunction
 
   function automatic void add_step(int pixel, int from, int amount);
-    for (int r = from; r < 64; r++)
+    for (int r = from; r < ramp_depth; r++)
       ramp_data[pixel][r] = clip(ramp_data[pixel][r] + amount);
   endfunction
 
@@ -499,9 +613,30 @@ module newburgh_tb;
   endfunction
 
   // SPI master, mode 0
+  bit spi_busy = 0;
+  bit spi_command_write;
+  int spi_address;
+  int spi_data;
+  int spi_edges;
+  int spi_result;
+
   task automatic spi_transfer(bit write, int address, int data, output int read_data, input int edges = 32);
+    spi_command_write = write;
+    spi_address = address;
+    spi_data = data;
+    spi_edges = edges;
+    spi_busy = 1;
+    wait (!spi_busy);
+    read_data = spi_result;
+  endtask
+
+  task automatic spi_frame();
     logic [31:0] frame_bits;
-    frame_bits = {write, 7'(address), 8'h00, write ? 16'(data) : 16'h0000};
+    bit write = spi_command_write;
+    int address = spi_address;
+    int edges = spi_edges;
+    int read_data;
+    frame_bits = {write, 7'(address), 8'h00, write ? 16'(spi_data) : 16'h0000};
     read_data = 0;
     spi_csn = 0;
     spi_mosi = frame_bits[31];
@@ -512,6 +647,8 @@ module newburgh_tb;
       else if (i < 32 && spi_miso !== 1'b0)
         fail($sformatf("spi_miso high before edge %0d of a transfer to 0x%02h", i, address));
       spi_sck = 1;
+      if (i == 7)
+        spi_edge7_time = $realtime;
       if (i == 31) begin
         spi_edge31_time = $realtime;
         if (mark_at_edge31) begin
@@ -527,14 +664,27 @@ module newburgh_tb;
       end
       #(spi_half);
       spi_sck = 0;
-      spi_mosi = (i < 31) ? frame_bits[30 - i] : 1'($urandom);
+      if (i < 31)
+        spi_mosi = frame_bits[30 - i];
+      else if (spi_tail_on)
+        spi_mosi = spi_tail[31 - (i - 31) % 32];
+      else
+        spi_mosi = 1'($urandom);
       #(spi_half);
     end
     spi_csn = 1;
     spi_mosi = 0;
     #(100.0);
-    read_data &= 16'hFFFF;
+    spi_result = read_data & 16'hFFFF;
   endtask
+
+  initial begin
+    forever begin
+      wait (spi_busy);
+      spi_frame();
+      spi_busy = 0;
+    end
+  end
 
   task automatic spi_write(int address, int value);
     int unused;
@@ -648,6 +798,12 @@ module newburgh_tb;
     end
     if (!(value & STATUS_PASSED) || (value & STATUS_RUNNING))
       fail($sformatf("BIST ended with STATUS 0x%04h", value));
+
+    // The read that saw the run done sampled STATUS within 100 ns of its edge 7, and March C- takes
+    // 10,240 operations of one cycle each.
+    if (spi_edge7_time + 100.0 - started < 10240.0 * period)
+      fail($sformatf("BIST done %0.0f ns after its start, too short for 10,240 operations",
+                     spi_edge7_time + 100.0 - started));
     purge_optional();
     issue_hold = 0;
     bist_running = 0;
@@ -724,11 +880,15 @@ module newburgh_tb;
   task automatic test_quarter_rate();
     realtime from_ns;
     int measured;
-    configure(10, 64, 16'hFFFF, 800, 0, 0);
+    int pixels;
+    int reads;
+    pixels = 64;
+    reads = 10;
+    configure(reads, pixels, 16'hFFFF, 800, 0, 0);
     for (int ramp = 0; ramp < 2; ramp++) begin
-      for (int p = 0; p < 64; p++) begin
+      for (int p = 0; p < pixels; p++) begin
         fill_line(p, 600 + 7 * p, 30 + (p % 9) * 11);
-        for (int r = 0; r < 10; r++)
+        for (int r = 0; r < reads; r++)
           if ((ramp * 10 + r + 3 * p) % 20 == 19)
             add_step(p, r, 1500);
       end
@@ -736,7 +896,7 @@ module newburgh_tb;
         from_ns = $realtime;
         measured = current_group + 1;
       end
-      send_ramp(64, 10, RATE_QUARTER, ramp == 0);
+      send_ramp(pixels, reads, RATE_QUARTER, ramp == 0);
       note($sformatf("ramp %0d sent at a quarter rate", ramp));
     end
     drain();
@@ -901,11 +1061,68 @@ module newburgh_tb;
     note($sformatf("SN off flags %0d jumps, SN on flags %0d", jumps_off, jumps_on));
     if (jumps_on >= jumps_off)
       fail("the SN case does not reach the shot-noise term");
+
+    // differences above 23,552 DN, where only the segment-variance threshold keeps the read
+    configure(4, 8, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF);
+    fill_plain(8);
+    ramp_data[5][0] = 1000;
+    ramp_data[5][1] = 25000;
+    ramp_data[5][2] = 52000;
+    ramp_data[5][3] = 52000;
+    if (!large_difference_kept())
+      fail("model: the large-difference read is not decided by the segment-variance threshold");
+    send_ramp(8, 4, RATE_FULL);
+    drain();
+    if (record_jumps(model_record[5]) != 0)
+      fail("model: the large-difference ramp should keep one segment");
+    note($sformatf("differences of 24,000 and 27,000 DN kept in one segment, record %s", decode(model_record[5])));
+
+    // RN changed at the start of a ramp that follows the last read without a gap
+    configure(4, 64, 16'hFFFF, 100, 0, 0);
+    fill_plain(64);
+    for (int p = 60; p < 64; p++) begin
+      fill_line(p, 3000 + 50 * p, 100);
+      add_step(p, 3, 60);
+    end
+    fork
+      begin
+        send_ramp(64, 4, RATE_FULL, 1);
+        send_ramp(64, 4, RATE_FULL);
+      end
+      begin
+        #(300.0);
+        spi_write(ADDRESS_RN, 16'hFFFF);
+        spi_write(ADDRESS_COMMIT, 1);
+      end
+    join
+    drain();
+    if (record_jumps(model_record[63]) != 0 || group_jumps[current_group - 1] < 4)
+      fail("model: the last pixels should jump under the old RN only");
+    note("RN committed between two ramps without a gap");
     check_counters();
   endtask
 
+  // check that read 3 of pixel 5 passes only through the segment-variance threshold
+  function automatic bit large_difference_kept();
+    logic [47:0] unused;
+    settings_t kept = working;
+    int scratch = PIXEL_LIMIT - 1;
+    bit kept_with_variance;
+    bit jumps_without_variance;
+    working = clamp_settings(written);
+    for (int r = 0; r < 3; r++)
+      void'(model_update(scratch, ramp_data[5][r], r, unused));
+    kept_with_variance = !jump_test(pixel_state[scratch], ramp_data[5][3]);
+    working.vg = 0;
+    jumps_without_variance = jump_test(pixel_state[scratch], ramp_data[5][3]);
+    working = kept;
+    return kept_with_variance && jumps_without_variance && pixel_state[scratch].seg_reads == 2;
+  endfunction
+
   // clean noisy ramps, counting false jumps from the records
   task automatic test_noise();
+    int pixels;
+    int reads;
     int first_group;
     int first_flags;
     int first_tests;
@@ -913,34 +1130,36 @@ module newburgh_tb;
     int tests;
     real level;
 
+    pixels = 64;
+    reads = 16;
     first_group = current_group + 1;
     first_flags = jump_flags;
     first_tests = tested_differences;
 
     // read noise of 5 DN with k = 4
-    configure(16, 64, 16'hFFFF, 800, 0, 0);
+    configure(reads, pixels, 16'hFFFF, 800, 0, 0);
     for (int ramp = 0; ramp < 2; ramp++) begin
-      for (int p = 0; p < 64; p++)
-        for (int r = 0; r < 16; r++)
+      for (int p = 0; p < pixels; p++)
+        for (int r = 0; r < reads; r++)
           ramp_data[p][r] = clip(2000 + 13 * p + 50 * r + int'($floor(5.0 * gaussian() + 0.5)));
-      send_ramp(64, 16, RATE_FULL, ramp == 0);
+      send_ramp(pixels, reads, RATE_FULL, ramp == 0);
     end
     drain();
     note($sformatf("read noise: %0d jumps flagged in %0d tests", jump_flags - first_flags,
                    tested_differences - first_tests));
 
     // shot noise of 400 DN a read at 4 electrons per DN with k = 4
-    configure(16, 64, 16'hFFFF, 3, 1024, 0);
+    configure(reads, pixels, 16'hFFFF, 3, 1024, 0);
     for (int ramp = 0; ramp < 2; ramp++) begin
-      for (int p = 0; p < 64; p++) begin
+      for (int p = 0; p < pixels; p++) begin
         level = 1000.0 + 11.0 * p;
-        for (int r = 0; r < 16; r++) begin
+        for (int r = 0; r < reads; r++) begin
           if (r > 0)
             level += 400.0 + 10.0 * gaussian();
           ramp_data[p][r] = clip(int'($floor(level + 0.5)));
         end
       end
-      send_ramp(64, 16, RATE_FULL, ramp == 0);
+      send_ramp(pixels, reads, RATE_FULL, ramp == 0);
     end
     drain();
 
@@ -971,6 +1190,7 @@ module newburgh_tb;
     send_ramp(16, 4, RATE_FULL);
     drain();
     check_counters();
+    check_status(STATUS_ACCEPTED);
     note("two short frames then a full-rate stream");
 
     // late in_frame, then the rest of the abandoned ramp
@@ -1043,7 +1263,91 @@ module newburgh_tb;
     send_ramp(16, 4, RATE_RANDOM);
     drain();
     check_counters();
+    check_status(STATUS_ACCEPTED);
     note("frame errors cleared, stream still processed");
+
+    fifo_overflow();
+  endtask
+
+  // FIFO overflow with in_clk 5% faster than clk
+  task automatic fifo_overflow();
+    int ramps = 24;
+    int sent;
+    int slots;
+    int first_read;
+    int second_read;
+    int value;
+    int low;
+    int high;
+    int received;
+    realtime began;
+    realtime ended;
+
+    configure(2, 16, 16'hFFFF, 200, 0, 0);
+    fill_plain(16);
+    add_step(4, 1, 900);
+    send_ramp(16, 2, RATE_FULL);
+    drain();
+
+    // Where samples are lost is not known here, so every record of the stream is optional. A ramp still
+    // gives its records in order and none after one that is missing. Every pixel of every ramp has its
+    // own slope, so that each record matches one place in the stream.
+    @(negedge in_clk);
+    in_period = 0.95 * period;
+    optional_mode = 1;
+    received = records_checked;
+    sent = samples_sent;
+    began = $realtime;
+    fork
+      begin
+        for (int ramp = 0; ramp < ramps; ramp++) begin
+          for (int p = 0; p < 16; p++)
+            fill_line(p, 1000 + 37 * p, 20 + 3 * p + 60 * ramp);
+          send_ramp(16, 2, RATE_FULL, 1);
+        end
+        ended = $realtime;
+        idle_beat();
+      end
+      begin
+        #(4000.0);
+        spi_read(ADDRESS_LOST, first_read);
+        spi_read(ADDRESS_LOST, second_read);
+      end
+    join
+    sent = samples_sent - sent;
+    drain();
+    optional_mode = 0;
+    @(negedge in_clk);
+    in_period = period;
+    received = records_checked - received;
+    note($sformatf("%0d samples at 1.05 times the issue rate, %0d records sent, LOST read %0d then %0d", sent,
+                   received, first_read, second_read));
+    if (first_read == 0 || second_read <= first_read)
+      fail($sformatf("LOST reads %0d then %0d while samples are lost", first_read, second_read));
+
+    // Once full, the FIFO gives one sample to every issue slot, and holds 5 to 8 samples when the stream
+    // stops, because its full flag sees the read pointer a few in_clk edges late.
+    slots = int'((ended - began) / (2.0 * period));
+    low = sent - slots - 1 - 8;
+    high = sent - slots + 6 - 5;
+    spi_read(ADDRESS_LOST, value);
+    if (value < low || value > high)
+      fail($sformatf("LOST reads %0d after %0d samples in %0d issue slots, expected %0d to %0d", value, sent, slots,
+                     low, high));
+    note($sformatf("LOST reads %0d after the stream, within %0d to %0d", value, low, high));
+    if (received == 0 || received >= ramps * 16)
+      fail($sformatf("%0d records from an overflowing stream", received));
+    lost = value;
+    check_counters();
+
+    // the stream recovers at the next ramp start
+    send_ramp(16, 2, RATE_FULL);
+    drain();
+    check_counters();
+    check_status(STATUS_ACCEPTED);
+    spi_write(ADDRESS_LOST, 0);
+    check_counters();
+    note("FIFO overflow counted in LOST, and the next ramp accepted");
   endtask
 
   // resets
@@ -1259,6 +1563,63 @@ module newburgh_tb;
     drain();
     check_counters();
     note("INPUT_RESET with in_clk stopped");
+
+    test_mode_samples();
+  endtask
+
+  // Samples in test mode with scan_en low. Every register then runs on clk and the SRAM enables are
+  // held low, so only the number and framing of the records are checked, and out_data[3:0] carries the
+  // scan outputs. The SPI slave also runs on clk, so the settings are written before.
+  task automatic test_mode_samples();
+    int value;
+
+    configure(2, 8, 16'hFFFF, 200, 0, 0);
+    fill_plain(8);
+    @(negedge clk);
+    test_mode = 1;
+    framing_only = 1;
+    repeat (5)
+      idle_beat();
+    send_ramp(8, 2, RATE_FULL);
+    drain();
+    framing_only = 0;
+    note("records in test mode");
+
+    // rst_n in test mode, with a ramp start on the first clk edge after it
+    @(negedge clk);
+    cut_allowed = 1;
+    rst_n = 0;
+    model_chip_reset();
+    #(40.0);
+    @(negedge clk);
+    rst_n = 1;
+    in_valid = 1;
+    in_data = 8'(ramp_data[0][0] >> 8);
+    in_frame = 1;
+    in_ramp = 1;
+    beat(1, 8'(ramp_data[0][0]), 0, 0);
+    push_sample(ramp_data[0][0], 1, 1);
+    send_frame(1, 3, 0, 0, 0);
+    idle_beat();
+    repeat (20)
+      idle_beat();
+    @(negedge clk);
+    test_mode = 0;
+    cut_allowed = 0;
+    #(200.0);
+    check_status();
+    if (!accepted)
+      fail("model: the ramp start after rst_n in test mode should be accepted");
+    check_counters();
+    note("ramp start in the first cycle after rst_n in test mode");
+
+    chip_reset(100.0);
+    #(100.0);
+    spi_read(ADDRESS_ID, value);
+    if (value != 16'h4E52)
+      fail($sformatf("ID reads 0x%04h after test mode", value));
+    resume_after_reset();
+    note("operation after test mode");
   endtask
 
   // memory BIST
@@ -1375,24 +1736,43 @@ module newburgh_tb;
     spi_transfer(0, ADDRESS_RN, 0, value, 36);
     if (value != 16'h5555)
       fail($sformatf("a read of 36 edges gives 0x%04h", value));
+
+    // a second frame in edges 32 to 63 of one transfer
+    spi_tail = {1'b1, 7'(ADDRESS_RN), 8'h00, 16'h2222};
+    spi_tail_on = 1;
+    spi_transfer(1, ADDRESS_RN, 16'h6666, unused, 64);
+    model_write(ADDRESS_RN, 16'h6666);
+    spi_transfer(0, ADDRESS_RN, 0, value, 64);
+    spi_tail_on = 0;
+    if (value != 16'h6666)
+      fail($sformatf("a read of 64 edges gives 0x%04h", value));
+    check_register(ADDRESS_RN, 16'h6666, "RN after frames of 64 edges");
     note("short SPI frames ignored, long ones cut at 32 edges");
 
     // clamps on commit
     configure(1, 0, 16'hFFFF, 100, 0, 0);
     check_status();
     check_register(ADDRESS_COMMIT, 1, "COMMIT while waiting");
+    check_register(ADDRESS_READS, 1, "READS written below the clamp");
+    check_register(ADDRESS_PIXELS, 0, "PIXELS written below the clamp");
     fill_plain(8);
     add_step(3, 1, 1000);
     send_ramp(8, 2, RATE_FULL);
     drain();
     check_status(STATUS_COMMIT);
     check_register(ADDRESS_COMMIT, 0, "COMMIT after the ramp start");
+    check_register(ADDRESS_READS, 1, "READS after a clamped commit");
+    check_register(ADDRESS_PIXELS, 0, "PIXELS after a clamped commit");
     configure(127, 5, 16'hFFFF, 100, 0, 0);
     fill_plain(8);
     add_step(4, 30, 1000);
     send_ramp(8, max_reads, RATE_FULL);
     drain();
     check_counters();
+    check_register(ADDRESS_READS, 127, "READS after a clamped commit");
+    check_register(ADDRESS_PIXELS, 4, "PIXELS after a clamped commit");
+    spi_write(ADDRESS_PIXELS, 16'hFFFF);
+    check_register(ADDRESS_PIXELS, 16'h1FFC, "PIXELS written above 4096");
     note("clamps on commit");
 
     // commit in mid-stream takes effect at the next ramp start
@@ -1441,6 +1821,147 @@ module newburgh_tb;
     spi_write(ADDRESS_LOST, 16'h0001);
     check_counters();
     note("counters cleared on write");
+
+    counter_races();
+    commit_races();
+  endtask
+
+  // a stream in which every fourth sample is an early in_ramp, one frame error each
+  task automatic error_stream(int groups);
+    for (int g = 0; g < groups; g++)
+      send_frame(0, 4, 0, 1, 1);
+  endtask
+
+  function automatic int errors_between(realtime from_ns, realtime to_ns);
+    int count = 0;
+    foreach (error_times[i])
+      if (error_times[i] > from_ns && error_times[i] <= to_ns)
+        count++;
+    return count;
+  endfunction
+
+  // Reads and clears of FRAME_ERRORS while it counts. A frame error reaches the counter within 200 ns of
+  // its sample, a read samples the counter within 100 ns after edge 7, and a clear acts within 60 ns
+  // after edge 31.
+  task automatic counter_races();
+    int value;
+    int low;
+    int high;
+    realtime began;
+
+    configure(2, 8, 16'hFFFF, 100, 0, 0);
+    fill_plain(8);
+    send_ramp(8, 2, RATE_FULL);
+    drain();
+    spi_write(ADDRESS_FRAME_ERRORS, 0);
+
+    for (int step = 0; step < 4; step++) begin
+      error_times.delete();
+      began = $realtime;
+      fork
+        error_stream(24);
+        begin
+          #(100.0 + 13.0 * step);
+          spi_read(ADDRESS_FRAME_ERRORS, value);
+        end
+      join
+      idle_beat();
+      low = frame_errors - error_times.size() + errors_between(began, spi_edge7_time - 200.0);
+      high = frame_errors - error_times.size() + errors_between(began, spi_edge7_time + 100.0);
+      if (value < low || value > high)
+        fail($sformatf("FRAME_ERRORS read during a stream gives %0d, expected %0d to %0d", value, low, high));
+      #(300.0);
+      check_register(ADDRESS_FRAME_ERRORS, frame_errors, "FRAME_ERRORS after a stream");
+    end
+    note("FRAME_ERRORS read while it counts");
+
+    for (int step = 0; step < 4; step++) begin
+      error_times.delete();
+      fork
+        error_stream(24);
+        begin
+          #(13.0 * step);
+          spi_write(ADDRESS_FRAME_ERRORS, 0);
+        end
+      join
+      idle_beat();
+      #(300.0);
+      low = errors_between(spi_edge31_time + 60.0, $realtime);
+      high = errors_between(spi_edge31_time - 200.0, $realtime);
+      spi_read(ADDRESS_FRAME_ERRORS, value);
+      if (value < low || value > high)
+        fail($sformatf("FRAME_ERRORS cleared during a stream reads %0d, expected %0d to %0d", value, low, high));
+      frame_errors = value;
+    end
+    spi_write(ADDRESS_FRAME_ERRORS, 0);
+    check_counters();
+    note("FRAME_ERRORS cleared while it counts");
+  endtask
+
+  // A COMMIT write swept over the ramp start that it races. Either the ramp takes the new settings and
+  // COMMIT reads 0 after it, or the ramp keeps the old ones and the commit waits for the next ramp.
+  task automatic commit_races();
+    int old_rn = 100;
+    int new_rn = 16'hFFFF;
+    int swap;
+    int waiting;
+    int taken_now = 0;
+    int taken_later = 0;
+    realtime offset;
+
+    configure(3, 8, 16'hFFFF, old_rn, 0, 0);
+    for (int p = 0; p < 8; p++) begin
+      fill_line(p, 2000 + 300 * p, 100);
+      if (p % 2)
+        add_step(p, 2, 100);
+    end
+    send_ramp(8, 3, RATE_FULL);
+    drain();
+
+    for (int step = 0; step < 16; step++) begin
+      spi_write(ADDRESS_RN, new_rn);
+      offset = -20.0 + 5.0 * step;
+
+      // model the ramp with the old settings and keep the new ones for the other outcome
+      commit_waiting = 0;
+      choice_settings = clamp_settings(written);
+      choice_taken = 0;
+      fork
+        spi_write(ADDRESS_COMMIT, 1);
+        begin
+          #(1575.0 - offset);
+          commit_waiting = 0;
+          choice_mode = 1;
+          send_ramp(8, 3, RATE_FULL);
+          choice_mode = 0;
+        end
+      join
+      drain(100.0);
+      spi_read(ADDRESS_COMMIT, waiting);
+      if (waiting == 1 && choice_taken == 2 || waiting == 0 && choice_taken == 1)
+        fail($sformatf("COMMIT reads %0d after a ramp that took the %0s settings", waiting,
+                       (choice_taken == 2) ? "new" : "old"));
+      if (waiting == 0) begin
+        working = choice_settings;
+        commit_waiting = 0;
+        taken_now++;
+      end else begin
+        commit_waiting = 1;
+        taken_later++;
+      end
+
+      // the next ramp has the new settings in both cases
+      send_ramp(8, 3, RATE_FULL);
+      drain(100.0);
+      swap = old_rn;
+      old_rn = new_rn;
+      new_rn = swap;
+    end
+    note($sformatf("commit against a ramp start: taken at once %0d times, at the next ramp %0d times", taken_now,
+                   taken_later));
+    if (taken_now == 0 || taken_later == 0)
+      fail("the COMMIT sweep did not cross the ramp start");
+    check_counters();
   endtask
 
   // random settings and data
@@ -1543,10 +2064,13 @@ module newburgh_tb;
       group_last_time[g] = 0.0;
       group_jumps[g] = 0;
     end
-    for (int p = 0; p < 256; p++)
-      for (int r = 0; r < 64; r++)
+    ramp_depth = 64;
+    ramp_width = 256;
+    record_slots = 4096;
+    for (int p = 0; p < ramp_width; p++)
+      for (int r = 0; r < ramp_depth; r++)
         ramp_data[p][r] = 0;
-    for (int p = 0; p < 4096; p++)
+    for (int p = 0; p < record_slots; p++)
       model_record[p] = 0;
     jump_flags = 0;
     tested_differences = 0;
@@ -1559,6 +2083,7 @@ module newburgh_tb;
     void'($value$plusargs("period_ns=%f", period));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    in_period = period;
     in_phase = real'($urandom_range(999)) * period / 1000.0;
     spi_half = 25.0;
     window = 400.0;
@@ -1601,7 +2126,7 @@ module newburgh_tb;
     #(1000.0);
     if (expected_q.size() != 0 || have_word0)
       fail("records left at the end");
-    note($sformatf("%0d samples sent, %0d records checked, %0d dropped by resets", samples_sent, records_checked,
+    note($sformatf("%0d samples sent, %0d records checked, %0d not sent", samples_sent, records_checked,
                    records_skipped));
     if (!failed)
       $display("BENCH PASS");

@@ -102,6 +102,8 @@ package rfp_model_pkg;
       c.reads = max_reads;
     if (c.pixels < 8)
       c.pixels = 8;
+    if (c.pixels > PIXEL_LIMIT)
+      c.pixels = PIXEL_LIMIT;
     return c;
   endfunction
 
@@ -311,15 +313,15 @@ package rfp_model_pkg;
     if (issue_hold)
       return SAMPLE_DROPPED;
 
-    // an early in_ramp that also collides counts twice
+    // count one frame error for an early in_ramp, colliding or not
     if (ramp) begin
-      if (accepted && !ramp_complete())
-        count_frame_error();
       if (collides(0, now)) begin
         count_frame_error();
         model_abandon();
         return SAMPLE_ERROR;
       end
+      if (accepted && !ramp_complete())
+        count_frame_error();
       if (commit_waiting) begin
         working = clamp_settings(written);
         commit_waiting = 0;

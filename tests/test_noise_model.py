@@ -149,3 +149,26 @@ def test_table_widths():
     assert table_p(63) < 1 << 12
     assert table_c(2) == 768
     assert max(table_c(n) for n in range(2, 64)) < 1 << 10
+
+
+def jump_flagged(reads, y, rn, sn, vg):
+    # spec jump test of read y against the segment given by reads
+    n = len(reads) - 1
+    last, first = reads[-1], reads[0]
+    s1 = last - first
+    sq = sum((b - a) ** 2 for a, b in zip(reads, reads[1:]))
+    e = n * (y - last) - s1
+    t1 = rn * table_p(n) + (sn * (n + 1) * max(s1, 0)) // 256
+    t2 = 0
+    if vg and n >= 2:
+        t2 = (vg * table_c(n) * max(n * sq - s1 * s1, 0)) // 65536
+    return e * e > t1 and e * e > t2
+
+
+def test_large_difference_case():
+    # the bench's segment {1000, 25000, 52000} and the read 52000 that follows it
+    reads = [1000, 25000, 52000]
+    assert not jump_flagged(reads[:2], reads[2], 0xFFFF, 0xFFFF, 0xFFFF)
+    assert not jump_flagged(reads, 52000, 0xFFFF, 0xFFFF, 0xFFFF)
+    assert jump_flagged(reads, 52000, 0xFFFF, 0xFFFF, 0)
+    print("differences of 24000 and 27000 DN: the read is kept by the segment-variance threshold alone")
