@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+# Standard-cell power ratios
+
+import argparse
+import hashlib
+import json
+import mmap
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from sim_models import netlist_from_database, write_cell_models  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+CORNER = "typ_1p20V_25C"
+MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+LIBERTY = [KIT / f"sg13g2_stdcell/lib/sg13g2_stdcell_{CORNER}.lib",
+           KIT / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+           KIT / f"sg13g2_sram/lib/{MACRO}_{CORNER}.lib"]
+MACRO_MODELS = [KIT / f"sg13g2_sram/verilog/{MACRO}.v", KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+THREADS = 3
+TREE_STAGES = ["route", "grt", "cts"]
+PLATFORM_RC = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "setRC.tcl"
+
+# bench run, window figures and the limit against full load
+LOADS = [
+    ("full_load", "full_load", None),
+    ("idle", "idle", 0.15),
+    ("quarter_rate", "quarter", 0.40),
+]
+
+WRAPPER = """`timescale 1ns/1ps
+module power_ratios_top;
+  newburgh_tb bench ();
+  real from_ns;
+  string dump_file;
+
+  // The bench writes no files, so this wrapper starts the dump at the window.
+  initial begin
+    if ($value$plusargs("dump_from_ns=%f", from_ns) && $value$plusargs("dump_file=%s", dump_file)) begin
+      #(from_ns);
+      $dumpfile(dump_file);
+      $dumpvars(0, power_ratios_top.bench.dut);
+    end
+  end
+endmodule
+"""
+
+# Select the kit's standard cells by name, because pads and fill cells share the prefix.
+POWER_SCRIPT = """{libraries}
+{design}
+set ::clock_tree_built {tree}
+source {sdc}
+{parasitics}
+read_vcd -scope power_ratios_top/bench/dut {vcd}
+report_activity_annotation
+set standard_cells [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPad* && ref_name !~ sg13g2_Filler* && ref_name !~ sg13g2_Corner" *]
+puts "POWER standard_cells [llength $standard_cells]"
+report_power
+report_power -instances $standard_cells -digits 9 > {instances}
+"""
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(message):
+    print(f"power_ratios: {message}", flush=True)
+
+
+def run(command, log_path, cwd=ROOT):
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        tail = Path(log_path).read_text().splitlines()[-15:]
+        raise CheckError(f"{Path(command[0]).name} failed (exit {result.returncode}), see {log_path}:\n" + "\n".join(tail))
+    return Path(log_path).read_text()
+
+
+def choose_netlist(options, work):
+    # Take the signed-off layout once its netlist and parasitics exist, else the latest database
+    # of this flow run that has a clock tree, else the synthesized netlist.
+    origin = None
+    if options.netlist:
+        netlist = Path(options.netlist)
+        spef = Path(options.spef) if options.spef else None
+    else:
+        build = ROOT / "build" / "newburgh"
+        signoff = ROOT / "build" / "signoff" / "newburgh"
+        netlists = [build / "final.v"] + sorted(signoff.glob("**/final*.v"))
+        extracted = sorted(signoff.glob(f"**/*{CORNER}*.spef"))
+        final = next((path for path in netlists if path.is_file()), None)
+        synthesized = build / "synth.v"
+        if final is not None and extracted:
+            netlist, spef = final, extracted[0]
+            if spef.stat().st_mtime < netlist.stat().st_mtime:
+                say(f"note: {spef} is older than {netlist}")
+        else:
+            if not synthesized.is_file():
+                raise CheckError(f"{synthesized} is missing")
+            netlist, spef = synthesized, None
+            for stage in TREE_STAGES:
+                database = build / f"{stage}.odb"
+                if database.is_file() and database.stat().st_mtime >= synthesized.stat().st_mtime:
+                    say(f"writing the netlist of {database}")
+                    try:
+                        netlist = netlist_from_database(database, work / f"{stage}.v", work / "write_netlist.log")
+                    except RuntimeError as error:
+                        raise CheckError(str(error))
+                    origin = database
+                    break
+    for path in (netlist, spef):
+        if path is not None and not path.is_file():
+            raise CheckError(f"{path} is missing")
+    return netlist, spef, origin
+
+
+def bench_sources():
+    design = json.loads((ROOT / "design.json").read_text())
+    bench = design.get("bench") or {}
+    if bench.get("top") != "newburgh_tb" or not bench.get("files"):
+        raise CheckError("design.json names no bench newburgh_tb")
+    files = [ROOT / name for name in bench["files"]]
+    for path in files:
+        if not path.is_file():
+            raise CheckError(f"bench file {path} is missing")
+    return files, bench.get("timescale", "1ns/1ps")
+
+
+def build_simulation(netlist, work):
+    models = work / "cells.v"
+    count = write_cell_models(LIBERTY[0], models, work / "cells.log")
+    say(f"{count} cell models from {LIBERTY[0].name}")
+    wrapper = work / "power_ratios_top.sv"
+    wrapper.write_text(WRAPPER)
+    bench_files, timescale = bench_sources()
+    sources = [str(path) for path in bench_files] + [str(netlist), str(models)] + [str(path) for path in MACRO_MODELS]
+    sources.append(str(wrapper))
+    for path in MACRO_MODELS:
+        if not path.is_file():
+            raise CheckError(f"kit model {path} is missing")
+
+    # Reuse the last build while no source has changed. Optimizing the generated C++ takes ten
+    # times longer than the whole simulation, so it is compiled at -O0.
+    flags = ["--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "--timescale", timescale, "-DFUNCTIONAL", "--top-module", "power_ratios_top", "-j", str(THREADS),
+             "--build-jobs", str(THREADS), "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+    digest = hashlib.sha256(" ".join(flags).encode())
+    for source in sources:
+        digest.update(Path(source).read_bytes())
+    key = digest.hexdigest()
+    build_dir = work / "obj"
+    binary = build_dir / "Vpower_ratios_top"
+    stamp = work / "build.key"
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == key:
+        say(f"reusing the simulation built from {netlist.name}")
+        return binary
+    say(f"building the gate-level simulation of {netlist} with Verilator (a few minutes)")
+    stamp.unlink(missing_ok=True)
+    run(["verilator"] + flags + ["-Mdir", str(build_dir)] + sources, work / "build.log")
+    if not binary.is_file():
+        raise CheckError(f"Verilator built no {binary}")
+    stamp.write_text(key)
+    return binary
+
+
+def simulate(binary, test, figure, run_dir, from_ns=None):
+    run_dir.mkdir(parents=True, exist_ok=True)
+    dump = run_dir / "activity.vcd"
+    dump.unlink(missing_ok=True)
+    command = [str(binary), f"+test={test}", "+period_ns=10"]
+    if from_ns is not None:
+        command += [f"+dump_from_ns={from_ns}", f"+dump_file={dump}"]
+    output = run(command, run_dir / ("dump.log" if from_ns is not None else "bench.log"), cwd=ROOT)
+    if from_ns is not None and not dump.is_file():
+        raise CheckError(f"+test={test} wrote no {dump}")
+    lines = output.splitlines()
+    if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+        raise CheckError(f"+test={test} did not pass on the netlist, see {run_dir}")
+    window = {}
+    for edge in ("from", "to"):
+        match = re.search(rf"^FIGURE {figure}_{edge}_ns (\d+(?:\.\d+)?)$", output, re.M)
+        if match is None:
+            raise CheckError(f"+test={test} printed no FIGURE {figure}_{edge}_ns")
+        window[edge] = float(match.group(1))
+    if window["to"] <= window["from"]:
+        raise CheckError(f"+test={test} window {window['from']} to {window['to']} ns is empty")
+    return window
+
+
+def cut_dump(vcd, to_ns, target):
+    # keep the changes up to the end of the window, and close it with its end time
+    to_ps = int(round(to_ns * 1000))
+    with open(vcd, "rb") as source:
+        if os.fstat(source.fileno()).st_size == 0:
+            raise CheckError(f"{vcd} is empty")
+        data = mmap.mmap(source.fileno(), 0, access=mmap.ACCESS_READ)
+        if not re.search(rb"\$timescale\s+1ps", data[:4096]):
+            raise CheckError(f"{vcd} is not in picoseconds")
+        cut = len(data)
+        for match in re.finditer(rb"\n#(\d+)\n", data):
+            if int(match.group(1)) > to_ps:
+                cut = match.start() + 1
+                break
+        with open(target, "wb") as window:
+            window.write(data[:cut])
+            window.write(b"#%d\n" % to_ps)
+
+
+def standard_cell_power(netlist, spef, vcd, work, name, database=None):
+    for library in LIBERTY:
+        if not library.is_file():
+            raise CheckError(f"Liberty {library} is missing")
+    instances = work / f"{name}_instances.txt"
+    script = work / f"{name}_power.tcl"
+    if spef:
+        design = f"read_verilog {netlist}\nlink_design newburgh_chip"
+        parasitics = f"read_spef {spef}"
+    elif database:
+        design = f"read_db {database}"
+        parasitics = f"source {PLATFORM_RC}\nestimate_parasitics -placement"
+    else:
+        design = f"read_verilog {netlist}\nlink_design newburgh_chip"
+        parasitics = ""
+    script.write_text(POWER_SCRIPT.format(
+        libraries="\n".join(f"read_liberty {library}" for library in LIBERTY),
+        design=design,
+        parasitics=parasitics,
+        tree=1 if spef or database else 0,
+        sdc=ROOT / "flow" / "sdc" / "func.sdc",
+        vcd=vcd,
+        instances=instances))
+    tool = "openroad" if database else "sta"
+    output = run([tool, "-no_init", "-exit", str(script)], work / f"{name}_power.log")
+
+    # every pin must take its activity from the dump
+    annotated = re.search(r"^vcd\s+(\d+)", output, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)", output, re.M)
+    count = re.search(r"^POWER standard_cells (\d+)", output, re.M)
+    if annotated is None or unannotated is None or count is None:
+        raise CheckError(f"no activity annotation or cell count in {work / f'{name}_power.log'}")
+    # OpenROAD can count a few pins twice on a database and then prints a negative count unsigned.
+    missing = int(unannotated.group(1))
+    missing = 0 if missing >= 2 ** 63 else missing
+    if missing > 0.05 * int(annotated.group(1)):
+        raise CheckError(f"{unannotated.group(1)} pins without activity against {annotated.group(1)} from the dump")
+
+    total = 0.0
+    rows = 0
+    for line in instances.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 5 and re.fullmatch(r"-?[\d.]+e[-+]\d+", fields[3]):
+            total += float(fields[3])
+            rows += 1
+    if rows != int(count.group(1)) or rows == 0:
+        raise CheckError(f"{instances} has {rows} rows for {count.group(1)} standard cells")
+    return total * 1000.0, rows, int(annotated.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="standard-cell power of idle, quarter rate and full load")
+    parser.add_argument("--netlist", help="gate-level netlist, in place of the one chosen from the build")
+    parser.add_argument("--spef", help="parasitics of that netlist at the typical corner")
+    parser.add_argument("--activity", help="folder of LOAD.vcd windows to judge with --netlist, in place of simulating")
+    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "power"))
+    parser.add_argument("--output", default=str(ROOT / "build" / "newburgh" / "power_ratios.txt"))
+    options = parser.parse_args()
+    try:
+        return check(options)
+    except CheckError as error:
+        say(f"FAIL {error}")
+        return 1
+
+
+def check(options):
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+    for tool in ("verilator", "sta", "yosys"):
+        if shutil.which(tool) is None:
+            raise CheckError(f"{tool} is not on PATH")
+    netlist, spef, origin = choose_netlist(options, work)
+    source = f"netlist written from {origin}" if origin else f"netlist {netlist}"
+    if spef:
+        source += f", parasitics {spef}"
+    elif origin:
+        source += ", parasitics estimated from placement (estimate, no SPEF)"
+    else:
+        source += ", no parasitics (estimate from pin loads alone)"
+    say(f"corner {CORNER}, {source}")
+    power = {}
+    windows = {}
+    if not options.activity:
+        Path(options.output).unlink(missing_ok=True)
+
+    # judge given windows of activity
+    if options.activity:
+        for test, _, _ in LOADS:
+            vcd = Path(options.activity) / f"{test}.vcd"
+            if not vcd.is_file():
+                raise CheckError(f"{vcd} is missing")
+            power[test], cells, pins = standard_cell_power(netlist, spef, vcd, work, test)
+            windows[test] = vcd.name
+            say(f"{test}: {power[test]:.3f} mW in {cells} standard cells from {vcd.name}, {pins} pins annotated")
+
+    # find each window in the bench, then dump it
+    else:
+        binary = build_simulation(netlist, work)
+        for test, figure, _ in LOADS:
+            run_dir = work / test
+            window = simulate(binary, test, figure, run_dir)
+            again = simulate(binary, test, figure, run_dir, window["from"])
+            if again != window:
+                raise CheckError(f"+test={test} moved its window when dumped: {window} against {again}")
+            vcd = run_dir / "window.vcd"
+            cut_dump(run_dir / "activity.vcd", window["to"], vcd)
+            (run_dir / "activity.vcd").unlink()
+            power[test], cells, pins = standard_cell_power(netlist, spef, vcd, work, test, origin)
+            vcd.unlink()
+            windows[test] = f"{window['from']:.0f}-{window['to']:.0f}"
+            say(f"{test}: {power[test]:.3f} mW in {cells} standard cells over {window['from']:.0f} to "
+                f"{window['to']:.0f} ns, {pins} pins annotated")
+
+    # judge the ratios against full load
+    full = power["full_load"]
+    if full <= 0.0:
+        raise CheckError(f"full-load power is {full} mW")
+    lines = [f"Standard-cell power at {CORNER}, {source}", "",
+             f"{'load':<14}{'window_ns':<16}{'power_mW':>10}{'ratio':>8}{'limit':>8}  result"]
+    failed = False
+    for test, _, limit in LOADS:
+        ratio = power[test] / full
+        if limit is None:
+            lines.append(f"{test:<14}{windows[test]:<16}{power[test]:>10.3f}{ratio:>8.3f}{'':>8}")
+            continue
+        result = "pass" if ratio <= limit else "FAIL"
+        failed |= result == "FAIL"
+        lines.append(f"{test:<14}{windows[test]:<16}{power[test]:>10.3f}{ratio:>8.3f}{limit:>8.2f}  {result}")
+    report = "\n".join(lines) + "\n"
+    for line in lines:
+        if line:
+            say(line)
+    if not options.activity:
+        Path(options.output).write_text(report)
+        say(f"written to {options.output}")
+    if failed:
+        say("FAIL a ratio is over its limit")
+        return 1
+    say("PASS idle and quarter rate within their share of full load")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
