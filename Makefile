@@ -37,14 +37,18 @@ SYNTH_INPUTS := $(VERILOG_FILES) $(SDC_FILE) design.json flow/config.mk flow/syn
 	$(SRAM_LIBS)
 FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/floorplan.mk $(addprefix $(SCRIPTS)/,geometry.tcl pad_ring.tcl \
 	make_tracks.tcl fastroute.tcl floorplan_post.tcl macro_place.tcl keep_outs.tcl root_gates.tcl pdn.tcl pdn_post.tcl)
-GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk
+GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk $(SCRIPTS)/scan_stitch.tcl
 PLACE_INPUTS := $(BUILD)/global_place.stamp
-CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk $(SCRIPTS)/cts_post.tcl
+CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,clock_trunk.tcl \
+	clock_balance.tcl clock_report.tcl cts_post.tcl)
 GRT_INPUTS := $(BUILD)/cts.stamp flow/route.mk $(SCRIPTS)/global_route_pre.tcl
+ROUTE_INPUTS := $(BUILD)/grt.stamp
+FINAL_INPUTS := $(BUILD)/route.stamp
 
-.PHONY: all synth floorplan global_place place cts grt ci-flow ci check-floorplan picture clean FORCE
+.PHONY: all synth floorplan global_place place cts grt route final ci-flow ci check-floorplan picture signoff \
+	clean FORCE
 .DEFAULT_GOAL := all
-all: grt
+all: final
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -52,6 +56,8 @@ global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.gds
 ci-flow: $(BUILD)/place.odb check-floorplan
 
 # A stage reruns only when the content of its inputs changes: each stamp holds their hash and is
@@ -67,6 +73,8 @@ $(BUILD)/global_place.stamp: $(GLOBAL_PLACE_INPUTS)
 $(BUILD)/place.stamp: $(PLACE_INPUTS)
 $(BUILD)/cts.stamp: $(CTS_INPUTS)
 $(BUILD)/grt.stamp: $(GRT_INPUTS)
+$(BUILD)/route.stamp: $(ROUTE_INPUTS)
+$(BUILD)/final.stamp: $(FINAL_INPUTS)
 
 # Run one stage of the flow: restore its input database, run the ORFS steps, keep the result.
 # $(1) stage, $(2) input stage, $(3) ORFS steps, $(4) ORFS result, $(5) ORFS constraints
@@ -91,6 +99,10 @@ ORFS_ODB_place := 3_place
 ORFS_SDC_place := 3_place
 ORFS_ODB_cts := 4_cts
 ORFS_SDC_cts := 4_cts
+ORFS_ODB_grt := 5_1_grt
+ORFS_SDC_grt := 5_1_grt
+ORFS_ODB_route := 5_route
+ORFS_SDC_route := 5_route
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call run_stage,synth,,do-yosys-canonicalize do-yosys do-1_synth,1_synth,1_synth)
@@ -101,6 +113,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp $(BUILD)/synth.v
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp $(BUILD)/floorplan.odb
 	$(call run_stage,global_place,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp,2_floorplan)
+	cp $(RESULTS)/chains.txt $(BUILD)/chains.txt
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/global_place.odb
 	$(call run_stage,place,global_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place,3_place)
@@ -113,6 +126,25 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp $(BUILD)/cts.odb
 	sed -n '/Final congestion report/,/Total wirelength/p' $(LOGS)/5_1_grt.log >$(BUILD)/congestion.txt
 	cat $(BUILD)/congestion.txt
 
+# detailed routing with antenna repair, then filler cells
+$(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/grt.odb
+	$(call run_stage,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,5_route)
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIDE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk))
+
+# Metal fill and the final database and DEF, which ORFS writes before extraction, then the GDS
+# with the seal ring in its top cell. The kit's Activ and GatPoly fill is left out: its macro did
+# not finish in 30 minutes on one SRAM alone.
+$(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/route.odb
+	$(call run_stage,final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,6_final)
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	$(ORFS) do-gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(RESULTS)/6_final.gds -rd output=$@.new
+	mv $@.new $@
+
 # Hold the legalized placement to the floorplan targets. Global placement alone still leaves
 # cells over the macros.
 check-floorplan: $(BUILD)/place.odb
@@ -124,6 +156,16 @@ ci: ci-flow
 	python3 -m pytest -q tests
 	signoff run signoff/newburgh.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
 	signoff run signoff/newburgh.toml --early $(BUILD)/place.odb
+
+# Rebuild every stage to the GDS, then run the whole sign-off and the project's own checks. Run
+# it from a clean checkout: the stage hashes only rebuild what changed.
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run signoff/newburgh.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+-include scripts/checks.mk
 
 # layout picture of the latest routed stage
 $(BUILD)/layout.png: $(BUILD)/grt.odb $(SCRIPTS)/layout_picture.tcl

@@ -55,7 +55,8 @@ and run through ``signoff run signoff/newburgh.toml --only bench``.
        edge on each side of an ``A_BIST_EN`` change. Macro enables are held
        low in test mode.
      - assertions in ``rfp_sram`` and ``rfp_bank_band``, checked in every
-       bench run; ``+test=bist``; scan shift simulation (not yet written)
+       bench run; ``+test=bist``; ``scripts/scan_flush.py`` (no macro enable
+       rises during the shift)
    * - 5
      - A soft input reset that cleared only the write pointer of the Gray
        FIFO let the read side see twelve entries and shifted the pixel tags
@@ -95,21 +96,23 @@ and run through ``signoff run signoff/newburgh.toml --only bench``.
      - The 2:1 bank select sits inside each outer band, so one read and one
        write bus cross each row, and BIST data are expanded inside the
        bands. About 440 nets a row.
-     - global route of the first placed design, congestion map in ``runs/``
+     - global route of the first placed design (run r002: no overflow),
+       congestion map ``runs/r002_congestion.png``
    * - 9
      - Output hold failed at the fast corner by about 0.38 ns, because the
        pad's rise arc (``out_clk``) is slower than its fall arc.
      - medium
      - Every ``out_*`` data path carries about 0.5 ns (fast) to 1.1 ns
        (slow) of added delay, paid from the setup slack.
-     - ``output_hold`` at the fast corner in the first sign-off timing run
+     - ``output_hold`` at the fast corner; run r003 reads +0.28 ns with
+       placement parasitics, and the first sign-off timing run is to come
    * - 10
      - The unit estimates added up to 27,100 cells, and the 52% core was
        too short for the bands first planned.
      - medium
      - Bands are sized from what the core leaves after 1,346 um of macros.
        ``MAX_READS`` is set at the first synthesis.
-     - cell count of the first synthesis and the outline, in ``runs/``
+     - cell count of the first synthesis and the outline (run r001, r002)
    * - 11
      - Smaller figures were off: the slack left on the SRAM read path, the
        re-read distance, the scan pad count, the SPI output edge and the
@@ -117,7 +120,8 @@ and run through ``signoff run signoff/newburgh.toml --only bench``.
      - low
      - Corrected. ``spi_miso`` is launched on the rising edge. The trunk
        runs on Metal4 and Metal5.
-     - insertion read at the first clock tree
+     - insertion read at the first clock tree, ``scripts/check_clock_tree.py``
+       (run r003: 3.16 ns at the slow corner)
 
 Second review
 -------------

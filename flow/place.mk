@@ -6,3 +6,6 @@ export GPL_TIMING_DRIVEN = 1
 # The placer's own congestion estimate inflated cells without converging here (25% of its tiles
 # over capacity at every round). Global routing judges congestion instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Stitch the scan chains by location once the cells have their global places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -9,6 +9,7 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
    :header-rows: 1
 
    * - run
+     - date
      - stage reached
      - WNS (ns)
      - TNS (ns)
@@ -18,6 +19,7 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - area (mm²)
      - note
    * - :doc:`r001_first_synthesis`
+     - 2026-12-25
      - synthesis
      -
      -
@@ -27,6 +29,7 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - 0.550
      - cell count per unit; ``MAX_READS`` = 64
    * - :doc:`r002_trial_placement`
+     - 2026-12-25
      - placement
      - +0.470
      - 0
@@ -36,6 +39,7 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - 0.601
      - ideal clocks, scan flops and clock gates in
    * - :doc:`r002_trial_placement`
+     - 2026-12-25
      - global route (stock tree)
      - -2.65
      - -61.4
@@ -44,3 +48,33 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - not run
      - 0.701
      - stock clock tree: skew 4.4 ns, insertion 6.3 ns
+   * - :doc:`r003_clock_tree`
+     - 2026-12-25
+     - clock tree
+     - +0.59
+     - 0
+     - +0.05
+     -
+     - not run
+     - 0.67
+     - own trunk and balanced leaf trees: insertion 3.16 ns, skew 0.45 ns (slow, placement parasitics)
+   * - :doc:`r005_scan_and_route`
+     - 2026-12-25
+     - detailed route
+     - +0.50
+     - 0
+     - +0.05
+     - 0
+     - 0 (router)
+     - 0.68
+     - four chains of 955 flops, scan enable buffered; insertion 3.14 ns, skew 0.44 ns (slow)
+   * - :doc:`r006_first_signoff`
+     - 2026-12-25
+     - sign-off (extracted)
+     - -0.652
+     - -7.56
+     - -0.242
+     - 0
+     - running
+     - 0.68
+     - insertion 3.32 ns, skew 0.66 ns (slow, extracted); gatesim, electrical, clocks, routing fail

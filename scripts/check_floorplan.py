@@ -190,5 +190,73 @@ for net in block.getNets():
                 high.add(net.getName())
 check(not high, f"{len(high)} signal nets routed above Metal5 {sorted(high)[:3]}")
 
+# Trace the scan chains from the in_data[3:0] pads through SCD and Q to the scan-out muxes.
+print("scan chains")
+scan_flops = [inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdf")]
+scan_enable = block.findNet("core_scan_en")
+
+
+def from_scan_enable(net):
+    """Whether a net is core_scan_en or hangs below it on buffers."""
+    for _ in range(12):
+        if net is None:
+            return False
+        if net == scan_enable:
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
+unstitched = [inst.getName() for inst in scan_flops
+              if not from_scan_enable(inst.findITerm("SCE").getNet()) or inst.findITerm("SCD").getNet() is None]
+check(scan_flops and not unstitched, f"{len(scan_flops)} scan flops, {len(unstitched)} without scan enable or scan input")
+
+
+def next_in_chain(net, depth=0):
+    """The flop or lockup latch that reads a net on its scan input, else the scan-out mux, through
+    the buffers that repair put on the way."""
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if master.startswith("sg13g2_buf") and iterm.getMTerm().getName() == "A" and depth < 20:
+            found = next_in_chain(iterm.getInst().findITerm("X").getNet(), depth + 1)
+            if found is not None:
+                return found
+    for iterm in net.getITerms():
+        name = iterm.getMTerm().getName()
+        master = iterm.getInst().getMaster().getName()
+        if (name == "SCD" and master.startswith("sg13g2_sdf")) or (name == "D" and master == "sg13g2_dllrq_1"):
+            return iterm.getInst()
+    for iterm in net.getITerms():
+        if iterm.getInst().getName().startswith("u_scan_out_mux_") and iterm.getMTerm().getName() == "A1":
+            return iterm.getInst()
+    return None
+
+
+lengths = []
+for chain in range(4):
+    pad = block.findInst(f"u_pad_in_data_{chain}.u_cell")
+    net = pad.findITerm("p2c").getNet() if pad else None
+    length = 0
+    last = None
+    inst = None
+    while net is not None:
+        inst = next_in_chain(net)
+        if inst is None or inst.getName().startswith("u_scan_out_mux_") or length > len(insts):
+            break
+        if inst.getMaster().getName().startswith("sg13g2_sdf"):
+            length += 1
+            last = inst
+        net = inst.findITerm("Q").getNet()
+    ends = inst is not None and inst.getName() == f"u_scan_out_mux_{chain}"
+    check(ends, f"chain {chain}: {length} flops from in_data[{chain}] to u_scan_out_mux_{chain}")
+    if last is not None:
+        check(".stage1" not in last.getName(), f"chain {chain} ends on {last.getName()}, not on a synchronizer's first stage")
+    lengths.append(length)
+check(lengths and max(lengths) - min(lengths) <= 1 and sum(lengths) == len(scan_flops),
+      f"chains of {lengths} flops cover all {len(scan_flops)} scan flops within one flop")
+
 print(f"check_floorplan: {len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -22,3 +22,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Feed points of the core supplies. Each core supply pad feeds the pad ring's own rail, so each
+# source is the end of the nearest strap from the core ring to that rail.
+[power]
+sources.VDD = [["TopMetal2", 3179.00, 1919.00], ["TopMetal2", 339.00, 3105.00], ["TopMetal2", 3120.00, 3048.00], ["TopMetal2", 339.00, 379.00], ["TopMetal2", 3120.00, 371.00], ["TopMetal2", 281.00, 1790.00]]
+sources.VSS = [["TopMetal2", 3159.00, 827.00], ["TopMetal2", 3159.00, 2805.00], ["TopMetal2", 354.00, 3072.00], ["TopMetal2", 354.00, 395.00], ["TopMetal2", 301.00, 600.00], ["TopMetal2", 301.00, 2850.00]]

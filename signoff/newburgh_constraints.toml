@@ -94,5 +94,12 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives e
 # scan chains stitched in the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
+ports = ["out_data[0]", "out_data[1]", "out_data[2]", "out_data[3]"]
 stage = "layout"
-reason = "scan flops and the four chains from in_data[3:0] to out_data[3:0] are added after synthesis, and in operation every scan flop takes its functional input and out_data[3:0] carries the formatter's word"
+reason = "scan flops and the four chains from in_data[3:0] to out_data[3:0] are added after synthesis, and in operation every scan flop takes its functional input and out_data[3:0] carries the formatter's word through the scan-out muxes u_scan_out_mux_0 to 3"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "a chain that passes from one root clock branch to another goes through a lockup latch clocked by the launching branch, which holds its bit for the half period that the skew between branches needs"

@@ -1575,7 +1575,10 @@ module newburgh_tb;
 
     configure(2, 8, 16'hFFFF, 200, 0, 0);
     fill_plain(8);
+    // Change test_mode away from the out_clk edge on which the port is sampled, to avoid a race
+    // with the output mux in zero-delay netlist simulation.
     @(negedge clk);
+    #(1.0);
     test_mode = 1;
     framing_only = 1;
     repeat (5)
@@ -1604,6 +1607,7 @@ module newburgh_tb;
     repeat (20)
       idle_beat();
     @(negedge clk);
+    #(1.0);
     test_mode = 0;
     cut_allowed = 0;
     #(200.0);

@@ -6,7 +6,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# balance the leaf trees
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
 # repair and legalize
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# report the tree at the slow corner
+source $::env(FLOW_SCRIPTS)/clock_report.tcl

@@ -2,8 +2,12 @@
 
 # Hold the test pins at their operating values, because both are static
 # outside scan and would otherwise switch the clock muxes and clock gates.
+# The flow's own constraints leave scan_en free, so that repair also sees
+# the shift paths into every scan input.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::flow_scan_paths]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # define the core clock
 create_clock -name clk -period 10.0 [get_ports clk]
