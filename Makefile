@@ -154,7 +154,7 @@ check-floorplan: $(BUILD)/place.odb
 # check, and the early constraint and tap checks on the placed design.
 ci: ci-flow
 	python3 -m pytest -q tests
-	signoff run signoff/newburgh.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	signoff run signoff/newburgh.toml --early $(BUILD)/place.odb
 
 # Rebuild every stage to the GDS, then run the whole sign-off and the project's own checks. Run

@@ -59,7 +59,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/newburgh.toml --only lock,design,bench,mutants`, the model tests in
+It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants`, the model tests in
 `tests/` (pytest), the flow through detailed placement, the floorplan check
 `scripts/check_floorplan.py`, and the early sign-off of the placed database. `make` builds the
 chip through global route, `make signoff` rebuilds every stage and runs the full sign-off and the
