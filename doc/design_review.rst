@@ -157,8 +157,13 @@ Second review
      - 27 fast outputs on the east side shared one I/O supply pair, so the
        I/O ground could move by more than 1 V when all data bits fall.
      - medium
-     - Open. See :doc:`integration` for the pad order.
-     - not covered yet
+     - Open. The simulation confirms the fault: with the 30 mA cells a line
+       held low reaches 0.83 V at its receiver at the fast corner, and moving
+       all three I/O supply pairs among the east outputs changes that by less
+       than 0.1 V. The 16 mA output cell halves it (0.48 V) for 0.13 ns of
+       delay at the slow corner, and is the planned fix.
+     - run r004, ``scripts/sso/run_sso.py`` (ngspice with the kit's output
+       cells); listed in ``signoff/pending``
    * - S4
      - No rule said when a changed setting takes effect in a continuous
        stream, so a change of ``READS`` mid-ramp lost 2,096 records.

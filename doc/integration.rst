@@ -77,9 +77,11 @@ Bring-up
 Known limits
 ------------
 
-All 24 data outputs can fall at the same edge between two record words. With 30 mA per output,
-about 0.72 A flows into the east side's I/O ground, and the east side has one IOVSS pad. With an
-assumed 2 nH of bond wire and a 1 ns edge, the I/O ground can move by about 1 V, or about 0.5 V
-if the current spreads over all three IOVSS pads of the ring. Simultaneous switching has not been
-simulated, and the static drop target covers only the core rails. A package design must provide
-low-inductance I/O ground near the east outputs.
+All 24 data outputs can fall at the same edge between two record words. A simulation of the kit's
+output cells with 2 nH of bond wire on every pad (run r004) gives 0.87 A into the I/O ground at the
+fast corner, a ground bounce of 0.91 V, and 0.83 V on a quiet output held low, which is above the
+0.8 V input low level of a 3.3 V CMOS receiver. Interleaving the three I/O supply pairs among the
+east outputs changes this by less than 0.1 V, because the ring already shares the current. The
+16 mA output cell halves the noise on a quiet line at a cost of 0.13 ns of output delay, and is the
+planned fix. Until then, sample ``out_*`` with a receiver that tolerates 0.9 V of ground noise, and
+keep every I/O supply bond wire at 2 nH or less.

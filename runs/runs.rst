@@ -58,6 +58,16 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - not run
      - 0.67
      - own trunk and balanced leaf trees: insertion 3.16 ns, skew 0.45 ns (slow, placement parasitics)
+   * - :doc:`r004_simultaneous_switching`
+     - 2026-12-25
+     - ngspice, east outputs
+     -
+     -
+     -
+     -
+     -
+     -
+     - I/O ground bounce 0.91 V, quiet low line 0.83 V at the fast corner with 30 mA pads; 0.48 V with 16 mA
    * - :doc:`r005_scan_and_route`
      - 2026-12-25
      - detailed route

@@ -145,9 +145,9 @@ def run_deck(case, corner, folder, scale, timeout):
         )
     except subprocess.TimeoutExpired:
         return case, corner, None, f"timed out after {timeout} s"
-    log = (folder / "ngspice.log").read_text(errors="replace")
     if result.returncode != 0:
         return case, corner, None, f"ngspice exit code {result.returncode}"
+    log = (folder / "ngspice.log").read_text(errors="replace")
 
     values = {}
     for name in MEASURES:

@@ -14,29 +14,32 @@ rows with their pins facing the north and south bands, and the logic in the cent
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). Runs r001 and r002 were made on the RTL
-of commit 72711aa; the bench figures come from `signoff run signoff/newburgh.toml --only bench` on
-commit 81617b2.
+Figures name the run that made them (records in `runs/`). Runs r001 and r002 used the RTL of
+commit 72711aa; runs r003 to r006 used the RTL of commit 81617b2, which is still the RTL of this
+commit. Run r006 is the first full `signoff run signoff/newburgh.toml` on the routed, filled and
+sealed GDS of the flow at commit a8f98c8; its deck checks were run again separately (see
+`runs/r006_first_signoff.rst`). Bench figures come from the `signoff` bench check.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1 sample per 2 cycles | 2.00 cycles per sample | bench `+test=full_load` | met on RTL |
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV | 10 ns | +0.856 ns slack at placement, ideal clocks | r002 | open: -2.65 ns after the stock tree |
-| hold, slow and fast corners | 0 ns | -0.339 ns at placement | r002 | open |
-| input port `in_*` | 4.5 ns max, 1.0 ns min | +2.928 ns setup, +0.464 ns hold, placement | r002 | open until the tree |
-| output port `out_*`, 8 pF | 4.0 ns max | +0.470 ns setup, placement | r002 | open: output hold not yet repaired |
-| SPI | 20 ns in, 22 ns out | +21.1 ns setup, placement | r002 | open until the tree |
-| modes `func`, `bist`, `shift` | all timed | SDC of each mode passes the early sign-off | r002 | open: no full timing run |
-| clock insertion from the pad | 3.5 ns | 6.3 ns with the stock tree | r002 | open |
-| clock skew | 0.6 ns | 4.4 ns with the stock tree | r002 | open |
-| flops behind a clock gate | 92% | 3,575 of 3,749 core flops (95.4%) in unit synthesis | r001 | estimate, own check not yet run on the final netlist |
-| macro enables only in access cycles | every cycle | assertions hold in every bench run | bench | met on RTL |
-| idle and quarter-rate power | 15% and 40% of full load | not measured | | open |
-| static IR drop | 1.6% at full load | not measured | | open |
-| core utilization | 52% | 51.6% after global route | r002 | met |
-| global-route overflow | 0 | 0 on every layer | r002 | met |
-| BIST of all twelve macros in parallel | every macro passes | passes on RTL | bench `+test=bist` | open on the final netlist |
-| sealed and filled GDS, DRC and LVS clean | no marker | not yet built | | open |
+| throughput | 1 sample per 2 cycles | 2.00 cycles per sample | bench `+test=full_load` | met |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV, every mode | 10 ns | -0.652 ns setup slack (27 endpoints) | r006 | open |
+| hold, slow and fast corners | 0 ns | -0.242 ns slow, -0.135 ns fast | r006 | open |
+| input, output and SPI port budgets, 8 pF on outputs | 4.5/1.0, 4.0/0, 20/22 ns | no port path among the misses | r006 | met |
+| clock insertion from the pad | 3.5 ns | 3.32 ns slow, 1.57 ns fast | r006 | met |
+| clock skew over all sinks | 0.6 ns | 0.66 ns slow, 0.43 ns fast | r006 | open |
+| clock-pin slew at typical | 150 ps | 432 ps on 16 pins | r006 | open |
+| flops behind a clock gate | 92% | 97.5% (3,723 of 3,820) | own check on synth.v | met |
+| macro enables only in access cycles | every cycle | assertions hold in every bench and gate-level run | r006 | met |
+| static IR drop at full load | 1.6% | 0.16% VDD, 0.15% VSS at 25.0 mW | r006 | met |
+| idle and quarter-rate standard-cell power | 15% and 40% of full load | 9.1% and 37.3% (tree database, estimated parasitics) | own check | estimate |
+| core utilization | 52% | 51% after the clock tree | r005 | met |
+| global-route overflow, router violations, antennas | 0 | 0, 0, 0 | r005, r006 | met |
+| four scan chains, balanced | within one flop | 4 x 955 flops, flushed in simulation | r005, own check | met |
+| BIST of all twelve macros in parallel on the final netlist | every macro passes | passes in every gate-level run | r006 | met |
+| equivalence, crossings, structure, coverage, mutants | pass | pass (coverage 100%, mutants 29/30 and 18/20) | r006 | met |
+| simultaneous switching of the east outputs | 0.8 V on a quiet low line | 0.83 V at the fast corner | r004 | open |
+| DRC and LVS of the sealed GDS | no marker | see `runs/r006_first_signoff.rst` | r006 | open |
 
 Logic is about 35,000 cells (34,958 without ABC's buffers, run r001) against a planned 31,000,
 which `signoff/newburgh.limits.toml` allows up to twice.
@@ -44,14 +47,15 @@ which `signoff/newburgh.limits.toml` allows up to twice.
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the full RTL, the testbench with its reference model (eleven runs, all
-passing), the constraints of the three modes, and the flow from synthesis through global route on
-the designed floorplan and power grid.
+(`doc/design_review.rst`), the full RTL, the testbench with its reference model (eleven runs,
+passing on the RTL and on both netlists), the constraints of the three modes, and the flow from
+synthesis to a routed, filled and sealed GDS with its own clock trunk and four scan chains.
 
-Open: the clock tree, scan stitching, detailed routing, the sealed and filled GDS, the full
-sign-off, and the project's own checks of scan shift, reset, clock insertion and skew, power
-ratios, gated flops and TopMetal2 spacing. `signoff/pending` and `tb/pending` list what the
-sign-off command still fails, with figures.
+Open, each listed with its figure in `signoff/pending`: setup and hold slack after extraction,
+the electrical limits, clock skew and clock-pin slew, the deck checks, the ground bounce of the
+east outputs, and the figures record. The routing check's `top_layer` item is open as a fault of
+the command, which counts the bond pads of the ports as routing; `scripts/check_signal_layers.py`
+stands in for it. The design is not signed off.
 
 ## Using the repository
 
