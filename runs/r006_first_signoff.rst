@@ -69,3 +69,38 @@ should take the hold misses at the macro ``A_DIN`` pins, from ``write_data_hold`
 The scan enable pad drives the eight top buffers of the scan enable tree, spread over the die. The
 top level needs a buffer beside the pad. The 16 slow clock pins hang on a short leaf net that the
 balancing step fed from a delay cell without a buffer behind it.
+
+Own checks
+----------
+
+``make own-checks`` was run on the same database, with the parasitics that the sign-off run
+extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset (RTL and ``synth.v``)
+     - pass, no X or Z on 88 watched bits after reset
+   * - scan flush
+     - pass, four chains of 955 flops, no macro enable rose
+   * - power ratios at typical
+     - pass, full load 22.78 mW, idle 2.03 mW (8.9%), quarter rate 8.42 mW (36.9%)
+   * - clock insertion
+     - pass, at most 3.21 ns slow (3.37 ns with the late derate)
+   * - clock skew
+     - fail, 0.647 ns slow in func and bist, 1.210 ns slow in shift
+   * - gated flops
+     - pass, 97.5%
+   * - TopMetal2 spacing
+     - pass, no gap under 5 um in 184 pairs
+   * - signal layers
+     - pass, every signal wire and via on Metal1 to Metal5
+
+The sign-off process was stopped after rtl, while drc and lvs were still running, together with
+the session that had started it. The deck checks were started again on the same GDS with
+``signoff run signoff/newburgh.toml --only drc,lvs,goals,faults,rebuilt,levels,frozen,record``.
+The gate-level run ``test=resets`` failed on a race in the bench, which changed ``test_mode`` on the
+edge at which it samples the port. The bench now changes it 1 ns later, and ``--only
+bench,gatesim`` passes all 22 items on the same netlists.

@@ -27,12 +27,12 @@ sealed GDS of the flow at commit a8f98c8; its deck checks were run again separat
 | hold, slow and fast corners | 0 ns | -0.242 ns slow, -0.135 ns fast | r006 | open |
 | input, output and SPI port budgets, 8 pF on outputs | 4.5/1.0, 4.0/0, 20/22 ns | no port path among the misses | r006 | met |
 | clock insertion from the pad | 3.5 ns | 3.32 ns slow, 1.57 ns fast | r006 | met |
-| clock skew over all sinks | 0.6 ns | 0.66 ns slow, 0.43 ns fast | r006 | open |
+| clock skew over all sinks | 0.6 ns | 0.65 ns slow in func and bist, 1.21 ns slow in shift | r006, own check | open |
 | clock-pin slew at typical | 150 ps | 432 ps on 16 pins | r006 | open |
-| flops behind a clock gate | 92% | 97.5% (3,723 of 3,820) | own check on synth.v | met |
+| flops behind a clock gate | 92% | 97.5% (3,723 of 3,820) | r006, own check | met |
 | macro enables only in access cycles | every cycle | assertions hold in every bench and gate-level run | r006 | met |
 | static IR drop at full load | 1.6% | 0.16% VDD, 0.15% VSS at 25.0 mW | r006 | met |
-| idle and quarter-rate standard-cell power | 15% and 40% of full load | 9.1% and 37.3% (tree database, estimated parasitics) | own check | estimate |
+| idle and quarter-rate standard-cell power, typical corner | 15% and 40% of full load | 8.9% and 36.9% (2.03 and 8.42 of 22.78 mW) | r006, own check | met |
 | core utilization | 52% | 51% after the clock tree | r005 | met |
 | global-route overflow, router violations, antennas | 0 | 0, 0, 0 | r005, r006 | met |
 | four scan chains, balanced | within one flop | 4 x 955 flops, flushed in simulation | r005, own check | met |
