@@ -43,11 +43,9 @@ CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk flow/sdc/flow.sdc $(addprefix $(S
 	clock_balance.tcl clock_report.tcl cts_post.tcl)
 GRT_INPUTS := $(BUILD)/cts.stamp flow/route.mk $(SCRIPTS)/global_route_pre.tcl
 ROUTE_INPUTS := $(BUILD)/grt.stamp
-ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc flow/sdc/func.sdc flow/sdc/shift.sdc \
-	$(addprefix $(SCRIPTS)/,eco_repair.tcl eco_hold_pins.tcl eco_parasitics.tcl global_route_pre.tcl)
-FINAL_INPUTS := $(BUILD)/eco.stamp
+FINAL_INPUTS := $(BUILD)/route.stamp
 
-.PHONY: all synth floorplan global_place place cts grt route eco final ci-flow ci check-floorplan picture signoff \
+.PHONY: all synth floorplan global_place place cts grt route final ci-flow ci check-floorplan picture signoff \
 	clean FORCE
 .DEFAULT_GOAL := all
 all: final
@@ -59,7 +57,6 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 ci-flow: $(BUILD)/place.odb check-floorplan
 
@@ -77,7 +74,6 @@ $(BUILD)/place.stamp: $(PLACE_INPUTS)
 $(BUILD)/cts.stamp: $(CTS_INPUTS)
 $(BUILD)/grt.stamp: $(GRT_INPUTS)
 $(BUILD)/route.stamp: $(ROUTE_INPUTS)
-$(BUILD)/eco.stamp: $(ECO_INPUTS)
 $(BUILD)/final.stamp: $(FINAL_INPUTS)
 
 # Run one stage of the flow: restore its input database, run the ORFS steps, keep the result.
@@ -107,8 +103,6 @@ ORFS_ODB_grt := 5_1_grt
 ORFS_SDC_grt := 5_1_grt
 ORFS_ODB_route := 5_route
 ORFS_SDC_route := 5_route
-ORFS_ODB_eco := 5_route
-ORFS_SDC_eco := 5_route
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call run_stage,synth,,do-yosys-canonicalize do-yosys do-1_synth,1_synth,1_synth)
@@ -136,53 +130,14 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/grt.odb
 	$(call run_stage,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,5_route)
 
-# Repair round on the routed database, one openroad session at a time: hold is judged at each
-# corner alone, then the slow session repairs with the extracted parasitics and routes the
-# changed nets again. The constraints are those of the route stage.
-include flow/eco.mk
-ECO_WORK := $(abspath $(BUILD)/eco_work)
-ECO_LIB_DIR := $(PLATFORM_DIR)/lib
-ECO_LIBS_slow := $(ECO_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-	$(abspath $(BUILD)/lib/$(SRAM)_slow_1p08V_125C.lib)
-ECO_LIBS_fast := $(ECO_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ECO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-	$(abspath $(BUILD)/lib/$(SRAM)_fast_1p32V_m55C.lib)
-ECO_CAP_slow := 1.12
-ECO_CAP_fast := 0.88
-ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_ROOT=$(CURDIR) FLOW_SCRIPTS=$(CURDIR)/$(SCRIPTS) ECO_WORK=$(ECO_WORK) \
-	FLOW_SDC_FILE=$(CURDIR)/flow/sdc/flow.sdc MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
-ECO_OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/route.mk)
-
-$(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
-	@echo "== eco"
-	@mkdir -p $(ECO_WORK)
-	@start=$$(date +%s); \
-	for judge in $(ECO_HOLD_JUDGES); do \
-	  corner=$${judge%%:*}; mode=$${judge##*:}; \
-	  echo "eco: hold at $$corner in $$mode"; \
-	  case $$corner in slow) libs="$(ECO_LIBS_slow)"; cap=$(ECO_CAP_slow);; fast) libs="$(ECO_LIBS_fast)"; cap=$(ECO_CAP_fast);; esac; \
-	  $(ECO_ENV) ECO_LIBS="$$libs" ECO_CORNER=$$corner ECO_CAP_SCALE=$$cap ECO_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(ECO_WORK)/hold_$${corner}_$$mode.txt \
-	    $(ECO_OPENROAD) $(SCRIPTS)/eco_hold_pins.tcl >$(ECO_WORK)/hold_$${corner}_$$mode.log 2>&1 || exit 1; \
-	  tail -1 $(ECO_WORK)/hold_$${corner}_$$mode.log; \
-	done; \
-	$(ECO_ENV) ECO_LIBS="$(ECO_LIBS_slow)" ECO_CORNER=slow ECO_CAP_SCALE=$(ECO_CAP_slow) \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_HOLD_LISTS="$(foreach judge,$(ECO_HOLD_JUDGES),$(ECO_WORK)/hold_$(subst :,_,$(judge)).txt)" \
-	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(ECO_WORK)/eco.odb \
-	  $(ECO_OPENROAD) $(SCRIPTS)/eco_repair.tcl 2>&1 | tee $(ECO_WORK)/eco_repair.log | grep -E '^(eco:|worst)'; \
-	test $${PIPESTATUS[0]} -eq 0 && \
-	echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
-	cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
-	cp $(ECO_WORK)/eco.odb $@
-
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIDE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk))
 
 # Metal fill and the final database and DEF, which ORFS writes before extraction, then the GDS
 # with the seal ring in its top cell. The kit's Activ and GatPoly fill is left out: its macro did
 # not finish in 30 minutes on one SRAM alone.
-$(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/eco.odb
-	$(call run_stage,final,eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,6_final)
+$(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/route.odb
+	$(call run_stage,final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,6_final)
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	$(ORFS) do-gds

@@ -88,3 +88,13 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - running
      - 0.68
      - insertion 3.32 ns, skew 0.66 ns (slow, extracted); gatesim, electrical, clocks, routing fail
+   * - :doc:`r007_eco_repair`
+     - 2026-12-25
+     - repair round on ``route.odb`` (by hand, not in the flow)
+     - -0.317
+     - -0.887
+     - -0.038
+     - 0
+     - 0 (router)
+     -
+     - insertion 3.40 ns, skew 0.74 ns (slow, extracted); fast hold and slow clock figures worse than needed

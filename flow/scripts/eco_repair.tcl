@@ -191,7 +191,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# unroute every net whose pins changed or moved
+# count the nets whose pins changed or moved
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -204,27 +204,42 @@ foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
 foreach net [$block getNets] {
   if {![$net isSpecial] && (![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net])} {
-    dict set touched [$net getName] $net
+    dict set touched [$net getName] 1
   }
 }
-dict for {name net} $touched {
+puts "eco: [llength $moved] cells new, resized or moved, [dict size $touched] nets changed"
+
+# Unroute every net, and route the whole design again from its guides. The router reads some
+# stored paths at the SRAM pins back as diagonal wires and stops (DRT-1010). With only those
+# and the changed nets unrouted, it started from 290,000 violations that did not clear.
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $moved] cells new, resized or moved, [dict size $touched] nets to route again"
 
 # route the changes
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas
+set route_args [list -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# repair antennas in the same session, as the route stage does
+set round 0
+while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+if {![design_is_routed]} {
+  error "eco: unrouted nets left"
+}
 
 # fill the rows again
 filler_placement $::env(FILL_CELLS)

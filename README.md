@@ -39,7 +39,7 @@ sealed GDS of the flow at commit a8f98c8; its deck checks were run again separat
 | BIST of all twelve macros in parallel on the final netlist | every macro passes | passes in every gate-level run | r006 | met |
 | equivalence, crossings, structure, coverage, mutants | pass | pass (coverage 100%, mutants 29/30 and 18/20) | r006 | met |
 | simultaneous switching of the east outputs | 0.8 V on a quiet low line | 0.83 V at the fast corner | r004 | open |
-| DRC and LVS of the sealed GDS | no marker | see `runs/r006_first_signoff.rst` | r006 | open |
+| DRC and LVS of the sealed GDS | no marker | not yet judged: the deck run did not finish in the session | r006 | open |
 
 Logic is about 35,000 cells (34,958 without ABC's buffers, run r001) against a planned 31,000,
 which `signoff/newburgh.limits.toml` allows up to twice.
