@@ -55,7 +55,8 @@ Open, each listed with its figure in `signoff/pending`: setup and hold slack aft
 the electrical limits, clock skew and clock-pin slew, the deck checks, the ground bounce of the
 east outputs, and the figures record. The routing check's `top_layer` item is open as a fault of
 the command, which counts the bond pads of the ports as routing; `scripts/check_signal_layers.py`
-stands in for it. The design is not signed off.
+stands in for it. A first repair round on the routed database (run r007, by hand) gained setup
+but lost hold and skew, so it is not yet a stage of the flow. The design is not signed off.
 
 ## Using the repository
 
