@@ -109,9 +109,12 @@ electrical counts.
    * - insertion and skew, fast (ns)
      - 1.571, 0.425
      - 1.552, 0.407
-   * - register clock pins over 150 ps, slow
-     - not counted
-     - 16 (worst 404 ps, ``u_core.u_band_north.bist_fail[3]``)
+   * - hold, func typical (ns), failing endpoints
+     - -0.166, 10
+     - -0.002, 1
+   * - register clock pins over 150 ps, typical
+     - 16 (worst 432 ps)
+     - 5 (worst 334 ps, ``u_core.u_band_north.bist_fail[3]``)
 
 What failed
 -----------
@@ -124,11 +127,10 @@ The round is not good enough to enter the flow:
   and the fast corner was not judged again after it.
 - Slow insertion and skew grew by 81 ps. The likely cause is the split of ``clkbuf_0__37744_``,
   whose clock gate (``sg13g2_slgcp_1``) now drives four ``buf_16`` inputs.
-- Splitting the ``bist_fail`` leaves did not bring their clock slew down. The resistance of the
-  leaf wire dominates, not the load.
+- Splitting the ``bist_fail`` leaves left 5 of their clock pins over 150 ps at typical. The
+  resistance of the leaf wire dominates, not the load.
 - Fanout is still over 8 at ``clkbuf_0__37776_`` and ``clkbuf_0_clock_free_tap10_register_clk``
   (16 each), which were not split, and at ``fanout16003`` (17), which repair made. The scan
   enable pins (``SCE``) still see 3.25 ns of slew.
 
-Typical corner and fast ``bist`` were not measured after the round, and the sign-off
-command was not run on it. DRC and LVS of the repaired layout were not run.
+The sign-off command was not run on the repaired database, and neither were DRC and LVS.
