@@ -157,13 +157,13 @@ Second review
      - 27 fast outputs on the east side shared one I/O supply pair, so the
        I/O ground could move by more than 1 V when all data bits fall.
      - medium
-     - Open. The simulation confirms the fault: with the 30 mA cells a line
-       held low reaches 0.83 V at its receiver at the fast corner, and moving
-       all three I/O supply pairs among the east outputs changes that by less
-       than 0.1 V. The 16 mA output cell halves it (0.48 V) for 0.13 ns of
-       delay at the slow corner, and is the planned fix.
+     - Every output now uses the 16 mA cell. With the 30 mA cells a line
+       held low reached 0.83 V at its receiver at the fast corner, and moving
+       all three I/O supply pairs among the east outputs changed that by less
+       than 0.1 V. The 16 mA cell gives 0.475 V for 0.13 ns of delay at the
+       slow corner.
      - run r004, ``scripts/sso/run_sso.py`` (ngspice with the kit's output
-       cells); listed in ``signoff/pending``
+       cells), which ``make sso-quiet-low`` runs from ``make signoff``
    * - S4
      - No rule said when a changed setting takes effect in a continuous
        stream, so a change of ``READS`` mid-ramp lost 2,096 records.

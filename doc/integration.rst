@@ -35,7 +35,7 @@ neighbours.
        VSS (2850)
 
 The core supply is 1.2 V on six VDD and six VSS pads, and the I/O supply 3.3 V on three IOVDD and
-three IOVSS pads, joined all round the ring. Outputs use the kit's 30 mA output cell.
+three IOVSS pads, joined all round the ring. Outputs use the kit's 16 mA output cell.
 
 Board timing
 ------------
@@ -74,14 +74,32 @@ Bring-up
 4. Start the stream with an ``in_ramp`` sample. Records of the first ramp appear after its last
    read.
 
-Known limits
-------------
+Simultaneous switching
+----------------------
 
-All 24 data outputs can fall at the same edge between two record words. A simulation of the kit's
-output cells with 2 nH of bond wire on every pad (run r004) gives 0.87 A into the I/O ground at the
-fast corner, a ground bounce of 0.91 V, and 0.83 V on a quiet output held low, which is above the
-0.8 V input low level of a 3.3 V CMOS receiver. Interleaving the three I/O supply pairs among the
-east outputs changes this by less than 0.1 V, because the ring already shares the current. The
-16 mA output cell halves the noise on a quiet line at a cost of 0.13 ns of output delay, and is the
-planned fix. Until then, sample ``out_*`` with a receiver that tolerates 0.9 V of ground noise, and
-keep every I/O supply bond wire at 2 nH or less.
+All 24 data outputs can fall at the same edge between two record words. Every output therefore
+uses the 16 mA output cell, since the 30 mA cell lifts a quiet output held low to 0.83 V at the
+fast corner, above the specification's limit. A simulation of the output cells with 2 nH of bond
+wire on every supply pad (run r004) gives the figures below for 8 pF loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output cell
+     - quiet low output at the receiver, fast corner
+     - peak I/O ground current, fast corner
+     - output delay, slow corner, rise / fall
+     - edge at the load, 10 to 90%, slow corner, rise / fall
+   * - 16 mA (used)
+     - 0.48 V
+     - 0.55 A
+     - 4.06 / 3.79 ns
+     - 3.58 / 3.38 ns
+   * - 30 mA
+     - 0.83 V
+     - 0.87 A
+     - 3.93 / 3.74 ns
+     - 2.27 / 2.39 ns
+
+``out_clk`` sits on the same cell and rails as the data, so its delay tracks theirs. Keep every
+I/O supply bond wire at 2 nH or less, because the noise scales with it.

@@ -11,7 +11,7 @@ and in the registers. The arithmetic behind the record is in
 Pins
 ----
 
-All signal pads are 3.3 V I/O cells of the kit. Outputs use the 30 mA output
+All signal pads are 3.3 V I/O cells of the kit. Outputs use the 16 mA output
 cell. Inputs are sampled on the rising edge of the clock named in the table.
 
 .. list-table::

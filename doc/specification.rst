@@ -399,9 +399,12 @@ Timing budgets
    * - input port
      - 4.5 ns max, 1.0 ns min against ``in_clk`` at its pin
    * - output port
-     - 4.0 ns max, 0 ns min against ``out_clk`` at its pin, 8 pF; the data paths carry 0.5 ns
-       (fast) to 1.1 ns (slow) of added delay for hold, because the pad's rise arc, which
-       ``out_clk`` takes, is slower than its fall arc
+     - 4.0 ns max, 0 ns min against ``out_clk`` at its pin, 8 pF, with the kit's 16 mA output
+       cell on every output; the data paths carry 0.5 ns (fast) to 1.1 ns (slow) of added delay
+       for hold, because the pad's rise arc, which ``out_clk`` takes, is slower than its fall arc
+   * - simultaneous switching
+     - a quiet output held low stays at or below 0.8 V at its receiver, the input low level of a
+       3.3 V CMOS receiver, at the fast corner while all data outputs switch together
    * - SPI
      - 20 ns in, 22 ns out against ``spi_sck``; ``spi_miso`` is launched on the rising edge,
        so its budget gets a full period

@@ -36,12 +36,12 @@ module rfp_segment_close
 
   // R(N) of the ramp in progress
   always_ff @(posedge clk) begin
-    if (load_reciprocal) reciprocal <= RECIPROCAL_TABLE[working_reads];
+    if (load_reciprocal) reciprocal <= reciprocal_entry(working_reads);
   end
 
   // D(m) of the stored segment and of the segment with this read
-  assign stored_denominator = DENOMINATOR_TABLE[{1'b0, count} + 7'd1];
-  assign open_denominator = DENOMINATOR_TABLE[{1'b0, count} + 7'd2];
+  assign stored_denominator = denominator_entry({1'b0, count} + 7'd1);
+  assign open_denominator = denominator_entry({1'b0, count} + 7'd2);
 
   // The stored segment arrives one cycle ahead of the open segment of the
   // same sample, and samples are two cycles apart, so one multiplier serves

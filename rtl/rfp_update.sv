@@ -247,8 +247,8 @@ module rfp_update
       spread_positive3 <= spread_next[DIFFERENCE_BITS-1] ? '0 : spread_next[SAMPLE_BITS-1:0];
       spread_magnitude3 <= spread_next[DIFFERENCE_BITS-1] ? spread_reverse : spread_next[SAMPLE_BITS-1:0];
       count_increment3 <= {1'b0, state_read[COUNT_LSB +: COUNT_BITS]} + 7'd1;
-      polynomial3 <= POLYNOMIAL_TABLE[state_read[COUNT_LSB +: COUNT_BITS]];
-      correction3 <= CORRECTION_TABLE[state_read[COUNT_LSB +: COUNT_BITS]];
+      polynomial3 <= polynomial_entry(state_read[COUNT_LSB +: COUNT_BITS]);
+      correction3 <= correction_entry(state_read[COUNT_LSB +: COUNT_BITS]);
       stored_denominator3 <= stored_denominator_next;
       open_denominator3 <= open_denominator_next;
       test3 <= !first[2] && !state_read[SATURATED_BIT] && !saturates[2]

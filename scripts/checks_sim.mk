@@ -1,6 +1,6 @@
 # Own simulation checks
 
-SIM_CHECKS := reset-xcheck scan-flush power-ratios
+SIM_CHECKS := reset-xcheck scan-flush power-ratios sso-quiet-low
 
 .PHONY: $(SIM_CHECKS)
 
@@ -15,3 +15,7 @@ scan-flush:
 # idle and quarter rate against full load
 power-ratios:
 	python3 scripts/power_ratios.py
+
+# quiet low output at the fast corner while the east outputs switch together
+sso-quiet-low:
+	python3 scripts/sso/run_sso.py --cases chip --corners fast --build build/simchecks/sso --quiet-low-limit 0.8

@@ -55,58 +55,6 @@ def reset_length_ns(interface_path, in_period_ns):
     return max(float(match.group(1)), int(match.group(2)) * in_period_ns)
 
 
-def icarus_package(source, target):
-    # Icarus 13 neither returns an unpacked array from a function nor takes an array parameter.
-    # Declare each table as a packed constant variable of the same values for this simulation only.
-    text = Path(source).read_text()
-    typedef = re.compile(r"typedef logic \[([^\]]+)\] (\w+_table_type) \[0:([^\]]+)-1\];")
-    tables = typedef.findall(text)
-    text, typedef_count = typedef.subn(lambda m: f"typedef logic [{m.group(3)}-1:0][{m.group(1)}] {m.group(2)};", text)
-    constant = re.compile(r"localparam (\w+_table_type) (\w+) = ")
-    names = constant.findall(text)
-    text, constant_count = constant.subn(r"const \1 \2 = ", text)
-    if typedef_count == 0 or typedef_count != constant_count:
-        raise CheckError(f"{source}: found {typedef_count} table types and {constant_count} tables, expected the same nonzero count")
-    Path(target).write_text(text)
-    sizes = {kind: size for _, kind, size in tables}
-    return [(name, sizes[kind]) for kind, name in names]
-
-
-def table_dump(tables):
-    lines = ["module table_dump;", "  import rfp_pkg::*;", "  initial begin"]
-    for name, size in tables:
-        lines.append(f'    for (int i = 0; i < {size}; i++) $display("TABLE {name} %0d %0d", i, {name}[i]);')
-    lines += ["    $finish;", "  end", "endmodule", ""]
-    return "\n".join(lines)
-
-
-def compare_tables(package, icarus_package_path, tables, work):
-    dump_path = work / "table_dump.sv"
-    dump_path.write_text(table_dump(tables))
-
-    # dump the tables of the unchanged package through Verilator
-    verilator_dir = work / "table_verilator"
-    run(["verilator", "--binary", "-Wno-fatal", "-Wno-lint", "--top-module", "table_dump", "-Mdir", str(verilator_dir),
-         str(package), str(dump_path)], work / "table_verilator.log")
-    reference = subprocess.run([str(verilator_dir / "Vtable_dump")], capture_output=True, text=True).stdout
-
-    # dump the rewritten package through Icarus
-    run(["iverilog", "-g2012", "-o", str(work / "table_dump.vvp"), str(icarus_package_path), str(dump_path)],
-        work / "table_icarus.log")
-    rewritten = subprocess.run(["vvp", "-n", str(work / "table_dump.vvp")], capture_output=True, text=True).stdout
-
-    reference_rows = [line for line in reference.splitlines() if line.startswith("TABLE ")]
-    rewritten_rows = [line for line in rewritten.splitlines() if line.startswith("TABLE ")]
-    for name, _ in tables:
-        if not any(line.startswith(f"TABLE {name} ") for line in reference_rows):
-            raise CheckError(f"Verilator dumped no entry of {name}")
-    if reference_rows != rewritten_rows:
-        different = sum(1 for a, b in zip(reference_rows, rewritten_rows) if a != b)
-        raise CheckError(f"rewritten tables differ from the package in {different} entries "
-                         f"({len(rewritten_rows)} against {len(reference_rows)} rows)")
-    say(f"{len(tables)} tables, {len(reference_rows)} entries, the same in Icarus as in Verilator")
-
-
 def watched_signals(flat=False):
     signals = [("out_valid", "out_valid"), ("out_first", "out_first")]
     signals += [(f"out_data[{bit}]", f"out_data[{bit}]") for bit in range(24)]
@@ -205,7 +153,7 @@ def main():
 
 
 def check(options):
-    for tool in ("iverilog", "vvp", "verilator"):
+    for tool in ("iverilog", "vvp"):
         require_tool(tool)
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -235,14 +183,6 @@ def check(options):
     reset_ns = reset_length_ns(options.interface, in_period_ns)
     say(f"{len(files)} RTL files, clk at {period_ns} ns, in_clk at {in_period_ns} ns, rst_n low for {reset_ns} ns")
 
-    # rewrite the package for Icarus and prove the tables unchanged
-    package = next((ROOT / name for name in files if name.endswith("rfp_pkg.sv")), None)
-    if package is None:
-        raise CheckError("design.json lists no rfp_pkg.sv")
-    icarus_package_path = work / "rfp_pkg.sv"
-    tables = icarus_package(package, icarus_package_path)
-    compare_tables(package, icarus_package_path, tables, work)
-
     # collect the kit models
     models = [KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v", KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
               KIT / "sg13g2_io/verilog/sg13g2_io.v", KIT / f"sg13g2_sram/verilog/{MACRO}.v",
@@ -252,7 +192,7 @@ def check(options):
             raise CheckError(f"kit model {model} is missing")
 
     # simulate the RTL
-    sources = [str(icarus_package_path)] + [str(ROOT / name) for name in files if not name.endswith("rfp_pkg.sv")]
+    sources = [str(ROOT / name) for name in files]
     sources += [str(model) for model in models]
     misses = simulate("RTL", sources, watched_signals(), period_ns, in_period_ns, reset_ns, work / "rtl")
 

@@ -24,7 +24,7 @@ module sg13g2_IOPadIn (inout iovdd, inout iovss, inout vdd, inout vss, input pad
   assign p2c = pad;
 endmodule
 
-module sg13g2_IOPadOut30mA (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);
+module sg13g2_IOPadOut16mA (inout iovdd, inout iovss, inout vdd, inout vss, output pad, input c2p);
   assign pad = c2p;
 endmodule
 

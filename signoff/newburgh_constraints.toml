@@ -11,7 +11,7 @@ sdc = ["flow/sdc/bist.sdc"]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
 
-# SPI output on the same 30 mA pad and board as out_*
+# SPI output on the same 16 mA pad and board as out_*
 [[timing.port]]
 name = "spi_miso"
 modes = ["func", "bist"]
@@ -28,7 +28,7 @@ load_ff = 8000
 # output pads drive the board
 [[timing.macro_pin]]
 name = ["u_pad_out_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad"]
-reason = "The 30 mA pad's Liberty limits its pad pin to 2.6 pF, below the 8 pF board load, while its delay tables reach 30 pF."
+reason = "The 16 mA pad's Liberty limits its pad pin to 2.1 pF, below the 8 pF board load, while its delay tables reach 15 pF."
 
 # two-flop synchronizers
 [[crossing]]

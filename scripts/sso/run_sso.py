@@ -13,6 +13,7 @@ from string import Template
 
 HERE = Path(__file__).resolve().parent
 REPO = HERE.parent.parent
+PAD_RTL = REPO / "rtl/rfp_pad_output.sv"
 
 BOND_INDUCTANCE = 2e-9
 BOND_RESISTANCE = 0.1
@@ -38,11 +39,12 @@ INTERLEAVED_PAIRS = {
     "east_high": (0.0, 0.0),
 }
 
+# The chip case takes its output cell from the pad wrapper in the RTL, so that it follows the RTL.
 # The 4 mA cell holds its level for 30 ns, because its slow corner edge is longer than a cycle.
 CASES = {
+    "chip": (None, PLAN_PAIRS, SWITCHING, 10),
     "plan_30mA": ("sg13g2_IOPadOut30mA", PLAN_PAIRS, SWITCHING, 10),
     "interleaved_30mA": ("sg13g2_IOPadOut30mA", INTERLEAVED_PAIRS, SWITCHING, 10),
-    "plan_16mA": ("sg13g2_IOPadOut16mA", PLAN_PAIRS, SWITCHING, 10),
     "plan_4mA": ("sg13g2_IOPadOut4mA", PLAN_PAIRS, SWITCHING, 30),
     "single_30mA": ("sg13g2_IOPadOut30mA", PLAN_PAIRS, 1, 10),
 }
@@ -61,6 +63,15 @@ MEASURES = [
     "quiet_low_pad_max", "load_low", "load_high", "pad_under", "pad_over",
     "ground_current_peak", "supply_current_peak",
 ]
+
+
+def chip_cell(path):
+    if not Path(path).is_file():
+        raise SystemExit(f"{path} is missing")
+    cells = set(re.findall(r"^\s*(sg13g2_IOPadOut\w+)\s+\w+\s*\(", Path(path).read_text(), re.MULTILINE))
+    if len(cells) != 1:
+        raise SystemExit(f"{path}: expected one output cell, found {', '.join(sorted(cells)) or 'none'}")
+    return cells.pop()
 
 
 def supply_lines(pairs, scale):
@@ -87,8 +98,9 @@ def supply_lines(pairs, scale):
     return "\n".join(lines)
 
 
-def build_deck(case, corner, folder, simulated):
+def build_deck(case, corner, folder, simulated, chip_output_cell):
     cell, pairs, switching, high_time = CASES[case]
+    cell = cell or chip_output_cell
     settings = CORNERS[corner]
 
     # Simulate fewer outputs where asked, with each supply path as many times weaker.
@@ -188,17 +200,25 @@ def main():
     parser.add_argument("--outputs", type=int, default=8,
                         help="switching outputs to simulate, with the supply scaled to match")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--pad-rtl", type=Path, default=PAD_RTL,
+                        help="output pad wrapper whose cell the chip case uses")
+    parser.add_argument("--quiet-low-limit", type=float,
+                        help="fail when a quiet low output rises above this many volts")
     arguments = parser.parse_args()
 
     if shutil.which("ngspice") is None:
         raise SystemExit("ngspice not found")
+
+    # Find the chip's output cell
+    chip_output_cell = chip_cell(arguments.pad_rtl)
+    print(f"chip case uses {chip_output_cell} from {arguments.pad_rtl}", flush=True)
 
     # Write every deck first
     runs = []
     for case in arguments.cases:
         for corner in arguments.corners:
             folder = arguments.build / f"{case}_{corner}"
-            scale = build_deck(case, corner, folder, arguments.outputs)
+            scale = build_deck(case, corner, folder, arguments.outputs, chip_output_cell)
             runs.append((case, corner, folder, scale))
 
     # Run them side by side, one thread each
@@ -221,6 +241,20 @@ def main():
         print(f"{failed} of {len(results)} runs failed")
         sys.exit(1)
     print(f"all {len(results)} runs passed")
+
+    # Hold the quiet low output to the receiver's input low level
+    if arguments.quiet_low_limit is None:
+        return
+    over = 0
+    for case, corner, values, _ in results:
+        peak = values["quiet_low_max"]
+        verdict = "FAIL" if peak > arguments.quiet_low_limit else "pass"
+        over += verdict == "FAIL"
+        print(f"{case} {corner}: quiet low output {peak:.3f} V against {arguments.quiet_low_limit} V, {verdict}")
+    if over:
+        print(f"sso quiet low: FAIL in {over} of {len(results)} runs")
+        sys.exit(1)
+    print("sso quiet low: PASS")
 
 
 if __name__ == "__main__":
