@@ -40,12 +40,15 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/floorplan.mk $(addprefix $(SCRIPTS
 GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk $(SCRIPTS)/scan_stitch.tcl
 PLACE_INPUTS := $(BUILD)/global_place.stamp
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,clock_trunk.tcl \
-	clock_balance.tcl clock_report.tcl cts_post.tcl)
+	clock_fanout.tcl clock_balance.tcl clock_report.tcl cts_post.tcl)
 GRT_INPUTS := $(BUILD)/cts.stamp flow/route.mk $(SCRIPTS)/global_route_pre.tcl
 ROUTE_INPUTS := $(BUILD)/grt.stamp
-FINAL_INPUTS := $(BUILD)/route.stamp
+ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc flow/sdc/func.sdc flow/sdc/shift.sdc \
+	$(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_clock.tcl eco_hold_pins.tcl eco_repair.tcl clock_fanout.tcl clock_balance.tcl \
+	global_route_pre.tcl)
+FINAL_INPUTS := $(BUILD)/eco.stamp $(SCRIPTS)/fill.py
 
-.PHONY: all synth floorplan global_place place cts grt route final ci-flow ci check-floorplan picture signoff \
+.PHONY: all synth floorplan global_place place cts grt route eco final ci-flow ci check-floorplan picture signoff \
 	clean FORCE
 .DEFAULT_GOAL := all
 all: final
@@ -57,6 +60,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 ci-flow: $(BUILD)/place.odb check-floorplan
 
@@ -74,6 +78,7 @@ $(BUILD)/place.stamp: $(PLACE_INPUTS)
 $(BUILD)/cts.stamp: $(CTS_INPUTS)
 $(BUILD)/grt.stamp: $(GRT_INPUTS)
 $(BUILD)/route.stamp: $(ROUTE_INPUTS)
+$(BUILD)/eco.stamp: $(ECO_INPUTS)
 $(BUILD)/final.stamp: $(FINAL_INPUTS)
 
 # Run one stage of the flow: restore its input database, run the ORFS steps, keep the result.
@@ -103,6 +108,8 @@ ORFS_ODB_grt := 5_1_grt
 ORFS_SDC_grt := 5_1_grt
 ORFS_ODB_route := 5_route
 ORFS_SDC_route := 5_route
+ORFS_ODB_eco := 5_route
+ORFS_SDC_eco := 5_route
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call run_stage,synth,,do-yosys-canonicalize do-yosys do-1_synth,1_synth,1_synth)
@@ -130,20 +137,66 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/grt.odb
 	$(call run_stage,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,5_route)
 
+# Repair round on the routed database: extract it, balance the clock leaves on the routed
+# arrivals, list the shift hold misses at the fast corner, then repair slew, capacitance, setup
+# and hold and route again.
+include flow/eco.mk
+ECO_WORK := $(abspath $(BUILD)/eco_work)
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+ECO_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(abspath $(BUILD)/lib/$(SRAM)_slow_1p08V_125C.lib)
+ECO_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(abspath $(BUILD)/lib/$(SRAM)_fast_1p32V_m55C.lib)
+ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/$(SCRIPTS) ECO_WORK=$(ECO_WORK) ECO_SPEF_DIR=$(ECO_WORK) \
+	FLOW_SDC_FILE=$(CURDIR)/flow/sdc/flow.sdc MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+ECO_OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/route.mk)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
+	@echo "== eco"
+	@rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)
+	@start=$$(date +%s); \
+	$(ECO_ENV) ECO_INPUT=$(BUILD)/route.odb $(ECO_OPENROAD) $(SCRIPTS)/eco_extract.tcl >$(ECO_WORK)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/extract.log; exit 1; }; \
+	$(ECO_ENV) ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" CLOCK_LEAF_NETS=$(RESULTS)/clock_leaf_nets.txt \
+	  ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(ECO_WORK)/clock.odb ECO_NEW_CELLS=$(ECO_WORK)/clock_cells.txt \
+	  $(ECO_OPENROAD) $(SCRIPTS)/eco_clock.tcl >$(ECO_WORK)/clock.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/clock.log; exit 1; }; \
+	grep -E '^(round|shift round)' $(ECO_WORK)/clock.log; \
+	$(ECO_ENV) ECO_LIBS="$(ECO_LIBS_fast)" ECO_SPEF=$(ECO_WORK)/fast.spef ECO_SDC=$(CURDIR)/flow/sdc/shift.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$(ECO_WORK)/clock.odb ECO_OUTPUT=$(ECO_WORK)/hold_shift_fast.txt \
+	  $(ECO_OPENROAD) $(SCRIPTS)/eco_hold_pins.tcl >$(ECO_WORK)/hold_shift_fast.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/hold_shift_fast.log; exit 1; }; \
+	tail -1 $(ECO_WORK)/hold_shift_fast.log; \
+	$(ECO_ENV) ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_shift_fast.txt ECO_NEW_CELLS=$(ECO_WORK)/clock_cells.txt \
+	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/clock.odb ECO_OUTPUT=$(ECO_WORK)/eco.odb \
+	  $(ECO_OPENROAD) $(SCRIPTS)/eco_repair.tcl >$(ECO_WORK)/repair.log 2>&1; \
+	status=$$?; grep -E '^(eco:|worst)' $(ECO_WORK)/repair.log; \
+	test $$status -eq 0 || { tail -20 $(ECO_WORK)/repair.log; exit 1; }; \
+	echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
+	cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
+	cp $(ECO_WORK)/eco.odb $@
+
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIDE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk))
 
 # Metal fill and the final database and DEF, which ORFS writes before extraction, then the GDS
-# with the seal ring in its top cell. The kit's Activ and GatPoly fill is left out: its macro did
-# not finish in 30 minutes on one SRAM alone.
-$(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/route.odb
-	$(call run_stage,final,route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,6_final)
+# with the seal ring in its top cell, and the front-end fill and the rest of the metal fill
+# inside the seal ring. The kit's own filler script had not finished its Activ and GatPoly step
+# after 27 minutes on this die.
+$(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/eco.odb
+	$(call run_stage,final,eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,6_final)
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	$(ORFS) do-gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(RESULTS)/6_final.gds -rd output=$@.new
+	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(RESULTS)/6_final.gds -rd output=$(BUILD)/sealed.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) FILL_THREADS=$(NUM_CORES) klayout -n sg13g2 -zz -r $(SCRIPTS)/fill.py \
+	  -rd input=$(BUILD)/sealed.gds -rd output=$@.new
 	mv $@.new $@
+	rm $(BUILD)/sealed.gds
 
 # Hold the legalized placement to the floorplan targets. Global placement alone still leaves
 # cells over the macros.

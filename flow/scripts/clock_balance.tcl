@@ -8,6 +8,9 @@
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set macro_lead 0.3
+
+# A group within the tolerance is left alone. The smallest delay cell (sg13g2_buf_2, about
+# 0.12 ns at the slow corner) is used only from 0.04 ns above it, so that it rarely overshoots.
 set tolerance 0.08
 
 # Collect the clock pins of registers and macros behind a net, through the tree's buffers.
@@ -51,10 +54,21 @@ proc latest_arrival {pins} {
   return $latest
 }
 
+# Name a new delay cell, past those of an earlier balancing step.
+proc delay_name {} {
+  set block [ord::get_db_block]
+  while {1} {
+    set name "clock_delay_[incr ::clock_delay_count]"
+    if {[$block findInst $name] == "NULL" && [$block findNet ${name}_clk] == "NULL"} {
+      return $name
+    }
+  }
+}
+
 # Put one delay cell between a net's driver and its loads.
 proc delay_net {net master_name} {
   set block [ord::get_db_block]
-  set name "clock_delay_[incr ::clock_delay_count]"
+  set name [delay_name]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] == "INPUT"} {
@@ -91,7 +105,7 @@ proc clock_driver {net} {
 # enable check moves with its registers.
 proc delay_pin {iterm master_name} {
   set block [ord::get_db_block]
-  set name "clock_delay_[incr ::clock_delay_count]"
+  set name [delay_name]
   set input [$iterm getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set output [odb::dbNet_create $block ${name}_clk]
@@ -106,7 +120,7 @@ proc delay_pin {iterm master_name} {
 }
 
 # read the leaf nets that the trunk script handed to the tree builder
-set list_file [open $::env(RESULTS_DIR)/clock_leaf_nets.txt]
+set list_file [open $::env(CLOCK_LEAF_NETS)]
 set leaf_nets [split [string trim [read $list_file]] \n]
 close $list_file
 
@@ -130,13 +144,37 @@ foreach name $leaf_nets {
     }
   }
   if {[llength $register_pins]} {
-    lappend groups [list $net $register_pins 0.0]
+    lappend groups [list $net $register_pins 0.0 0.0]
   }
   if {[llength $macro_pins]} {
-    lappend groups [list $net $macro_pins $macro_lead]
+    lappend groups [list $net $macro_pins $macro_lead 0.0]
   }
 }
 puts "Balancing [llength $groups] leaf groups"
+
+# On a routed database the caller has read the extracted parasitics. Each group then keeps the
+# difference between its extracted and its estimated arrival, so that the rounds below, which
+# estimate again after every change, aim at the routed arrivals.
+proc arrival_offsets {groups} {
+  set arrivals {}
+  foreach group $groups {
+    lappend arrivals [latest_arrival [lindex $group 1]]
+  }
+  estimate_parasitics -placement
+  set updated {}
+  foreach group $groups routed $arrivals {
+    set estimated [latest_arrival [lindex $group 1]]
+    if {$routed != "" && $estimated != ""} {
+      lset group 3 [expr {$routed - $estimated}]
+    }
+    lappend updated $group
+  }
+  return $updated
+}
+set routed [expr {[info exists ::env(CLOCK_ROUTED)] && $::env(CLOCK_ROUTED)}]
+if {$routed} {
+  set groups [arrival_offsets $groups]
+}
 
 # Delay the early groups in rounds, measuring again after each, since a cell's delay depends on
 # the tree it drives.
@@ -145,8 +183,11 @@ for {set round 1} {$round <= 8} {incr round} {
   set target {}
   set arrivals {}
   foreach group $groups {
-    lassign $group net pins lead
+    lassign $group net pins lead offset
     set arrival [latest_arrival $pins]
+    if {$arrival != ""} {
+      set arrival [expr {$arrival + $offset}]
+    }
     lappend arrivals $arrival
     if {$arrival != "" && $lead == 0.0 && ($target == "" || $arrival > $target)} {
       set target $arrival
@@ -166,7 +207,7 @@ for {set round 1} {$round <= 8} {incr round} {
   set moved 0
   set updated {}
   foreach group $groups arrival $arrivals {
-    lassign $group net pins lead
+    lassign $group net pins lead offset
     if {$arrival == ""} {
       lappend updated $group
       continue
@@ -178,20 +219,25 @@ for {set round 1} {$round <= 8} {incr round} {
       set cell sg13g2_dlygate4sd2_1
     } elseif {$deficit > 0.2} {
       set cell sg13g2_dlygate4sd1_1
-    } elseif {$deficit > $tolerance} {
+    } elseif {$deficit > $tolerance + 0.04} {
       set cell sg13g2_buf_2
     } else {
       lappend updated $group
       continue
     }
+    # Delay the driver's input, so that the driver still carries the leaf net. A delay cell
+    # that drove the leaf itself left its clock pins at over twice the slew limit.
     set driver [clock_driver $net]
-    if {[string match *lgcp* [[$driver getMaster] getName]]} {
+    set driver_master [[$driver getMaster] getName]
+    if {[string match *lgcp* $driver_master]} {
       delay_pin [$driver findITerm CLK] $cell
+    } elseif {[regexp {^sg13g2_buf} $driver_master]} {
+      delay_pin [$driver findITerm A] $cell
     } else {
       set net [delay_net $net $cell]
     }
     incr moved
-    lappend updated [list $net $pins $lead]
+    lappend updated [list $net $pins $lead $offset]
   }
   set groups $updated
   puts [format "round %d: latest register arrival %.3f ns, %d groups delayed" $round $target $moved]
@@ -199,4 +245,49 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+
+# In shift mode the in_clk and spi_sck roots select clk, which reaches their muxes from an early
+# tap of the trunk. Delay each mux's clk input so that its registers arrive with the core's. The
+# functional input of the mux is left alone.
+set_case_analysis 1 [get_ports test_mode]
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[string match *_mux.u_cell [$inst getName]]} {
+    lappend muxes [list $inst [leaf_pins [[$inst findITerm X] getNet]] 0.0 0.0]
+  }
+}
+if {$routed} {
+  read_routed_parasitics
+  set muxes [arrival_offsets $muxes]
+}
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $muxes {
+    lassign $entry mux pins lead offset
+    set arrival [latest_arrival $pins]
+    if {$arrival == ""} {
+      error "no clk arrival behind [$mux getName] in shift mode"
+    }
+    set deficit [expr {$target - $arrival - $offset}]
+    if {$deficit > 0.9} {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif {$deficit > 0.45} {
+      set cell sg13g2_dlygate4sd2_1
+    } elseif {$deficit > 0.2} {
+      set cell sg13g2_dlygate4sd1_1
+    } elseif {$deficit > $tolerance + 0.04} {
+      set cell sg13g2_buf_2
+    } else {
+      continue
+    }
+    delay_pin [$mux findITerm A1] $cell
+    incr moved
+  }
+  puts [format "shift round %d: %d clock muxes delayed" $round $moved]
+  if {$moved == 0} {
+    break
+  }
+}
+set_case_analysis 0 [get_ports test_mode]
 global_connect

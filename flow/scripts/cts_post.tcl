@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# balance the leaf trees
+# split clock drivers over the fanout limit, then balance the leaf trees
+source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
+set ::env(CLOCK_LEAF_NETS) $::env(RESULTS_DIR)/clock_leaf_nets.txt
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement

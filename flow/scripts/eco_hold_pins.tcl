@@ -1,18 +1,18 @@
-# Hold misses at one corner
+# Hold misses in shift mode
 
-# Judge each corner in a session of its own. With two corners loaded the forwarded out_clk
-# mixes their latencies and shows hold misses at out_* that sign-off does not see.
+# Shift selects clk at the in_clk and spi_sck roots, so its hold paths differ from those that the
+# repair session times. They are judged at one corner in a session of its own.
 suppress_message STA 1212
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ECO_INPUT)
-source $::env(FLOW_SCRIPTS)/eco_parasitics.tcl
-
-# List every register or macro pin under the margin. The flow constraints leave scan_en free,
-# so that shift paths are judged too, but the shift constraints select other clock paths.
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+report_worst_slack -min -digits 3
+
+# list every register or macro pin under the margin
 set margin $::env(ECO_HOLD_MARGIN)
 set misses [dict create]
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 100000 -slack_max [expr {$margin * 1e-9}]] {
@@ -22,7 +22,6 @@ foreach path [sta::find_timing_paths -path_delay min -group_path_count 100000 -s
   }
   dict set misses [get_full_name $pin] [expr {[$path slack] * 1e9}]
 }
-report_worst_slack -min -digits 3
 
 # write the list
 set out [open $::env(ECO_OUTPUT) w]
@@ -30,4 +29,4 @@ dict for {name slack} $misses {
   puts $out [format "%s %.4f" $name $slack]
 }
 close $out
-puts "eco: [dict size $misses] hold pins under $margin ns at $::env(ECO_CORNER)"
+puts "eco: [dict size $misses] hold pins under $margin ns in [file rootname [file tail $::env(ECO_SDC)]] at [file rootname [file tail $::env(ECO_SPEF)]]"

@@ -250,3 +250,34 @@ while {[llength $loads] > 8} {
 }
 puts "Scan enable buffered in $level levels"
 global_connect
+
+# Put a strong buffer at the core edge beside the scan_en and test_mode pads, because each pad's
+# core pin has a slew limit of 1.2 ns and would otherwise drive wires across the die.
+set core [$block getCoreArea]
+set pad_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach pad {u_pad_scan_en.u_cell u_pad_test_mode.u_cell} {
+  set pin [$block findITerm $pad/p2c]
+  if {$pin == "NULL"} {
+    error "pad pin $pad/p2c not found"
+  }
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set inset [expr {round(5.0 * $::dbu)}]
+  set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set name "[lindex [split $pad .] 0]_buffer"
+  set buffer [odb::dbInst_create $block $pad_buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] == "INPUT"} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "  %s at (%.1f, %.1f)" $name [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+global_connect

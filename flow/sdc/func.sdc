@@ -35,6 +35,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Hold every net to the kit's fanout limit of 8, which the resizer reads only from the
+# constraints.
+set_max_fanout 8 [current_design]
+
 # model the board at the pads
 set_input_transition 1.0 [all_inputs]
 set_load 8.0 [all_outputs]
