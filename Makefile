@@ -202,6 +202,10 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/eco.odb
 # cells over the macros.
 check-floorplan: $(BUILD)/place.odb
 	openroad -python -exit scripts/check_floorplan.py $(BUILD)/place.odb flow/config.mk
+	@echo "check-floorplan: expecting a failure on tests/cases/floorplan_wrong_layers.mk"
+	@if openroad -python -exit scripts/check_floorplan.py $(BUILD)/place.odb tests/cases/floorplan_wrong_layers.mk \
+	  >$(BUILD)/check_floorplan_bad.log 2>&1; then echo "check-floorplan: the bad settings passed"; exit 1; fi
+	grep -q "FAIL  MAX_ROUTING_LAYER TopMetal1 is Metal5" $(BUILD)/check_floorplan_bad.log
 
 # Run the sign-off groups that need no layout, the flow through placement with its floorplan
 # check, and the early constraint and tap checks on the placed design.

@@ -4,8 +4,12 @@ LAYOUT_STAGES := build/newburgh
 LAYOUT_SCRATCH := build/layoutchecks
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-LAYOUT_CHECKS := layout-clock-tree layout-clock-gating layout-topmetal2
+LAYOUT_CHECKS := layout-floorplan layout-clock-tree layout-clock-gating layout-topmetal2
 .PHONY: $(LAYOUT_CHECKS)
+
+# utilization, outline, macro rows and pin sides of the finished layout
+layout-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_STAGES)/final.odb flow/config.mk
 
 # insertion and skew of clk in every mode and corner
 layout-clock-tree:
