@@ -78,7 +78,7 @@ foreach net [$block getNets] {
   }
 }
 
-# split each one into strips of neighbours, one new buffer a strip, and repeat on the new level
+# split each one into groups of neighbours, one new buffer a group, and repeat on the new level
 set added 0
 while {[llength $crowded]} {
   set net [lindex $crowded 0]
@@ -91,11 +91,13 @@ while {[llength $crowded]} {
   set count [llength $loads]
   set groups [split_count $net]
   set size [expr {int(ceil($count / double($groups)))}]
-  set loads [lsort -integer -index 2 $loads]
-  set sorted {}
-  for {set first 0} {$first < $count} {incr first $size} {
-    lappend sorted {*}[lsort -integer -index 1 [lrange $loads $first [expr {$first + $size - 1}]]]
-  }
+
+  # cut the loads in order along their longer spread
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
   for {set first 0} {$first < $count} {incr first $size} {
     set members [lrange $sorted $first [expr {$first + $size - 1}]]
     set name "clock_fanout_[incr added]"
@@ -122,6 +124,9 @@ while {[llength $crowded]} {
     set size_members [llength $members]
     $buffer setLocation [expr {$sum_x / $size_members}] [expr {$sum_y / $size_members}]
     $buffer setPlacementStatus PLACED
+    if {[split_count $output] > 1} {
+      lappend crowded $output
+    }
   }
   puts [format "  %-44s %3d loads on %d new buffers" [$net getName] $count $groups]
   if {$groups > $::fanout_limit} {
