@@ -214,6 +214,8 @@ _output(fill, (free & columns).sized(-{um(minimum / 2)}).sized({um(minimum / 2)}
     top.shapes(layout.layer(number, 22)).insert(pieces)
     say(f"{name} fill {pieces.count()} shapes, {pieces.area() * dbu * dbu / 1e6:.3f} mm2")
 
-# Write the filled layout
-layout.write(target)
+# Write the filled layout as GDS, whatever the file name ends with
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+layout.write(target, options)
 say(f"wrote {target}")
