@@ -153,15 +153,19 @@ top.shapes(layout.layer(1, 22)).insert(bars)
 say(f"Activ bars {bars.count()} shapes, {bars.area() * dbu * dbu / 1e6:.3f} mm2")
 
 # Set the metal fill layers, spacing to drawn metal and minimum width
-# Metal2 takes pieces down to the kit's 1 um minimum, because its free area between routes is narrow.
+# Pieces are cut 0.25 um larger on every side than they end, so that each rectangle of a piece can
+# be shrunk on its own, which leaves every gap at 0.5 um or more and removes the narrow necks that
+# broke the filler width and space rules (run r008). Metal2 takes pieces down to the kit's 1 um
+# minimum, because its free area between routes is narrow.
+shrink = 0.25
 metal_layers = [
-    ("Metal1", 8, 0.6, 2.0),
-    ("Metal2", 10, 0.6, 1.0),
-    ("Metal3", 30, 0.6, 2.0),
-    ("Metal4", 50, 0.6, 2.0),
+    ("Metal1", 8, 0.5 - shrink, 2.0 + 2 * shrink),
+    ("Metal2", 10, 0.5 - shrink, 1.0 + 2 * shrink),
+    ("Metal3", 30, 0.5 - shrink, 2.0 + 2 * shrink),
+    ("Metal4", 50, 0.5 - shrink, 2.0 + 2 * shrink),
 ]
-metal_width = 5.0
-metal_gap = 1.2
+metal_width = 5.0 + 2 * shrink
+metal_gap = 0.8 - 2 * shrink
 metal_area_minimum = int(4.0 / dbu / dbu)
 pitch = metal_width + metal_gap
 
@@ -210,6 +214,13 @@ _output(fill, (free & columns).sized(-{um(minimum / 2)}).sized({um(minimum / 2)}
     tall = pieces.with_bbox_height(um(metal_width) + 1, None, False)
     half = um(minimum / 2)
     pieces = (pieces - tall) + (tall & rows).sized(-half).sized(half)
+
+    # Cut each piece into rectangles and shrink each on its own, keeping those still 1 um wide
+    rectangles = pieces.decompose_trapezoids_to_region()
+    rectangles.merged_semantics = False
+    rectangles = rectangles.sized(-um(shrink))
+    rectangles.merged_semantics = False
+    pieces = rectangles.with_bbox_min(um(1.0), None, False)
     pieces = pieces.with_area(metal_area_minimum, None, False)
     top.shapes(layout.layer(number, 22)).insert(pieces)
     say(f"{name} fill {pieces.count()} shapes, {pieces.area() * dbu * dbu / 1e6:.3f} mm2")
