@@ -79,6 +79,7 @@ module newburgh_tb;
   real in_phase;
   real spi_half;
   real window;
+  bit clk_run;
   bit in_clk_run;
   bit junk_enable;
   bit verbose;
@@ -179,7 +180,8 @@ module newburgh_tb;
   task automatic run_clk();
     forever begin
       #(period / 2.0);
-      clk = ~clk;
+      if (clk_run || clk)
+        clk = ~clk;
     end
   endtask
 
@@ -1348,6 +1350,47 @@ module newburgh_tb;
     spi_write(ADDRESS_LOST, 0);
     check_counters();
     note("FIFO overflow counted in LOST, and the next ramp accepted");
+
+    fifo_depth();
+  endtask
+
+  // Stop clk so that nothing leaves the FIFO, which then takes exactly eight samples of a burst and
+  // loses the rest. The burst loses fewer than eight, because the LOST counter behind the FIFO is a
+  // 3-bit Gray count that clk must catch up with.
+  task automatic fifo_depth();
+    int burst = 12;
+    int depth = 8;
+
+    // stop clk in its low phase with the FIFO empty
+    @(negedge clk);
+    clk_run = 0;
+    #(2.0 * period);
+
+    // send the burst, a frame start after the complete ramp first
+    for (int i = 0; i < burst; i++) begin
+      beat(1, 8'((16'h2000 + i) >> 8), i == 0, 0);
+      beat(1, 8'(16'h2000 + i), 0, 0);
+    end
+    repeat (4)
+      idle_beat();
+    @(negedge in_clk);
+    clk_run = 1;
+
+    // model the eight samples that the FIFO took
+    for (int i = 0; i < depth; i++)
+      push_sample(16'h2000 + i, i == 0, 0);
+    lost += burst - depth;
+    #(300.0);
+    check_counters();
+    note($sformatf("%0d of a burst of %0d samples lost with clk stopped", burst - depth, burst));
+
+    send_ramp(16, 2, RATE_FULL);
+    drain();
+    check_counters();
+    check_status(STATUS_ACCEPTED);
+    spi_write(ADDRESS_LOST, 0);
+    check_counters();
+    note("FIFO of eight samples, and the next ramp accepted");
   endtask
 
   // resets
@@ -2037,6 +2080,7 @@ module newburgh_tb;
     spi_sck = 0;
     spi_csn = 1;
     spi_mosi = 0;
+    clk_run = 1;
     in_clk_run = 1;
     junk_enable = 0;
     word0 = 0;
