@@ -217,10 +217,10 @@ check(scan_flops and not unstitched, f"{len(scan_flops)} scan flops, {len(unstit
 
 def next_in_chain(net, depth=0):
     """The flop or lockup latch that reads a net on its scan input, else the scan-out mux, through
-    the buffers that repair put on the way."""
+    the buffers and delay cells that repair put on the way."""
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
-        if master.startswith("sg13g2_buf") and iterm.getMTerm().getName() == "A" and depth < 20:
+        if master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and iterm.getMTerm().getName() == "A" and depth < 20:
             found = next_in_chain(iterm.getInst().findITerm("X").getNet(), depth + 1)
             if found is not None:
                 return found
