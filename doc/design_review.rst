@@ -104,8 +104,9 @@ and run through ``signoff run signoff/newburgh.toml --only bench``.
      - medium
      - Every ``out_*`` data path carries about 0.5 ns (fast) to 1.1 ns
        (slow) of added delay, paid from the setup slack.
-     - ``output_hold`` at the fast corner; run r003 reads +0.28 ns with
-       placement parasitics, and the first sign-off timing run is to come
+     - ``output_hold`` at the fast corner; run r003 read +0.28 ns with
+       placement parasitics, and the sign-off of run r008 reads +0.158 ns
+       with extracted parasitics and the 16 mA cells
    * - 10
      - The unit estimates added up to 27,100 cells, and the 52% core was
        too short for the bands first planned.

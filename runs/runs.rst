@@ -98,3 +98,23 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - 0 (router)
      -
      - insertion 3.40 ns, skew 0.74 ns (slow, extracted); fast hold and slow clock figures worse than needed
+   * - :doc:`r008_repair_stage`
+     - 2026-12-25
+     - detailed route, first build of the new flow (before the repair stage)
+     - -0.047
+     - -0.192
+     - -0.161
+     - 0
+     - 0 (router)
+     -
+     - 16 mA pads; insertion 3.07 ns, skew 0.67 ns (slow, extracted)
+   * - :doc:`r008_repair_stage`
+     - 2026-12-25
+     - sign-off of ``make signoff`` from a clean checkout (81bb596, fill fix 21d9c2e)
+     - +0.606
+     - 0
+     - -0.093
+     - 0
+     - see record
+     -
+     - one hold miss at a macro data pin; electrical, clocks and the routing check's ``top_layer`` fail
