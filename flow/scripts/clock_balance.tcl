@@ -11,7 +11,7 @@ set macro_lead 0.3
 
 # A group within the tolerance is left alone. The smallest delay cell (sg13g2_buf_2, about
 # 0.12 ns at the slow corner) is used only from 0.04 ns above it, so that it rarely overshoots.
-set tolerance 0.08
+set ::tolerance 0.08
 
 # Collect the clock pins of registers and macros behind a net, through the tree's buffers.
 proc leaf_pins {net} {
@@ -119,6 +119,25 @@ proc delay_pin {iterm master_name} {
   $inst setPlacementStatus PLACED
 }
 
+# The delay cell for a deficit in ns, or nothing within the tolerance: the longest whose delay
+# at the slow corner, as measured behind the tree's buffers, cannot pass the deficit, so that
+# later rounds add to a branch rather than overshoot it. A cell at the far end of a long clock
+# wire sees a slow input and is slower than alone: sg13g2_dlygate4sd3_1 gave 0.57 to 0.79 ns,
+# sg13g2_dlygate4sd2_1 0.30 to 0.47, sg13g2_dlygate4sd1_1 0.28 to 0.38 and sg13g2_buf_2 0.10 to
+# 0.20 in trial trees. A ladder that took sg13g2_dlygate4sd1_1 from a deficit of 0.2 ns, and
+# sg13g2_dlygate4sd3_1 from 0.63, left branches 0.24 and 0.33 ns late.
+proc delay_cell {deficit} {
+  if {$deficit <= $::tolerance + 0.04} {
+    return ""
+  }
+  foreach {cell delay} {sg13g2_dlygate4sd3_1 0.80 sg13g2_dlygate4sd2_1 0.50 sg13g2_dlygate4sd1_1 0.40} {
+    if {$delay <= $deficit} {
+      return $cell
+    }
+  }
+  return sg13g2_buf_2
+}
+
 # read the leaf nets that the trunk script handed to the tree builder
 set list_file [open $::env(CLOCK_LEAF_NETS)]
 set leaf_nets [split [string trim [read $list_file]] \n]
@@ -212,16 +231,8 @@ for {set round 1} {$round <= 8} {incr round} {
       lappend updated $group
       continue
     }
-    set deficit [expr {$target - $lead - $arrival}]
-    if {$deficit > 0.9} {
-      set cell sg13g2_dlygate4sd3_1
-    } elseif {$deficit > 0.45} {
-      set cell sg13g2_dlygate4sd2_1
-    } elseif {$deficit > 0.2} {
-      set cell sg13g2_dlygate4sd1_1
-    } elseif {$deficit > $tolerance + 0.04} {
-      set cell sg13g2_buf_2
-    } else {
+    set cell [delay_cell [expr {$target - $lead - $arrival}]]
+    if {$cell == ""} {
       lappend updated $group
       continue
     }
@@ -246,6 +257,152 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
+# Balance the branches inside each leaf tree. A leaf net's tree can reach its registers through
+# different numbers of buffers, as where the fanout and spread repair splits one side of a net
+# whose registers lie in both bands: the short side arrived 0.9 ns early in run r008. Each round
+# walks every tree from its leaf net: a branch buffer whose registers (or macros) all arrive
+# early by more than the tolerance gets a delay cell at its input, and a branch on time is
+# entered and its own branches judged. A branch that holds both registers and macros is only
+# entered. A register or macro pin on an entered net that arrives early gets a delay cell of its
+# own.
+proc branch_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] == "INPUT"
+        && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  return $buffers
+}
+proc branch_key {pins} {
+  return "[lindex [lsort $pins] 0]/[llength $pins]"
+}
+# Walk a group's tree, calling the visit with {buffer-or-pin pins lead mixed} for each branch
+# buffer and each of the group's own pins met on the way; a branch is entered when the visit
+# returns 1.
+proc branch_walk {group visit} {
+  lassign $group net pins lead offset
+  set members [dict create]
+  foreach pin $pins {
+    dict set members $pin 1
+  }
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] != "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $members $name]} {
+        {*}$visit $iterm [list $name] $lead 0
+        continue
+      }
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output == "NULL"} {
+        continue
+      }
+      set inside {}
+      set mixed 0
+      foreach pin [leaf_pins $output] {
+        if {[dict exists $members $pin]} {
+          lappend inside $pin
+        } else {
+          set mixed 1
+        }
+      }
+      if {[llength $inside] && [{*}$visit [$inst findITerm A] $inside $lead $mixed]} {
+        lappend nets $output
+      }
+    }
+  }
+}
+set ::branch_offsets [dict create]
+proc branch_record {key_prefix iterm pins lead mixed} {
+  dict set ::branch_offsets [branch_key $pins] [latest_arrival $pins]
+  return 1
+}
+proc branch_offset {iterm pins lead mixed} {
+  set key [branch_key $pins]
+  set estimated [latest_arrival $pins]
+  set routed [dict get $::branch_offsets $key]
+  if {$routed != "" && $estimated != ""} {
+    dict set ::branch_offsets $key [expr {$routed - $estimated}]
+  } else {
+    dict set ::branch_offsets $key 0.0
+  }
+  return 1
+}
+proc branch_delay {iterm pins lead mixed} {
+  if {$mixed} {
+    return 1
+  }
+  set arrival [latest_arrival $pins]
+  if {$arrival == ""} {
+    return 0
+  }
+  set key [branch_key $pins]
+  if {[dict exists $::branch_offsets $key]} {
+    set arrival [expr {$arrival + [dict get $::branch_offsets $key]}]
+  }
+  set deficit [expr {$::branch_target - $lead - $arrival}]
+  set cell [delay_cell $deficit]
+  if {$cell == ""} {
+    return 1
+  }
+  # a register or macro pin gets a cell of its own only when it is well off its group
+  if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]] && $deficit < $::sink_tolerance} {
+    return 1
+  }
+  delay_pin $iterm $cell
+  incr ::branch_moved
+  return 0
+}
+set ::branch_target $target
+set ::sink_tolerance 0.25
+if {$routed} {
+  read_routed_parasitics
+  foreach group $groups {
+    branch_walk $group {branch_record x}
+  }
+  estimate_parasitics -placement
+  foreach group $groups {
+    branch_walk $group branch_offset
+  }
+}
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set ::branch_moved 0
+  foreach group $groups {
+    branch_walk $group branch_delay
+  }
+  puts [format "branch round %d: %d branches delayed" $round $::branch_moved]
+  if {$::branch_moved == 0} {
+    break
+  }
+}
+
+# report the spread that the balancing leaves, on its own estimate
+set spread {}
+foreach group $groups {
+  lassign $group net pins lead offset
+  foreach name $pins {
+    set arrival [latest_arrival [list $name]]
+    if {$arrival != "" && $lead == 0.0} {
+      lappend spread [list [expr {$arrival + ([dict exists $::branch_offsets [branch_key [list $name]]]
+        ? [dict get $::branch_offsets [branch_key [list $name]]] : $offset)}] $name]
+    }
+  }
+}
+set spread [lsort -real -index 0 $spread]
+puts [format "balanced registers: %.3f ns at %s to %.3f ns at %s" {*}[lindex $spread 0] {*}[lindex $spread end]]
+
 # In shift mode the in_clk and spi_sck roots select clk, which reaches their muxes from an early
 # tap of the trunk. Delay each mux's clk input so that its registers arrive with the core's. The
 # functional input of the mux is left alone.
@@ -269,16 +426,8 @@ for {set round 1} {$round <= 8} {incr round} {
     if {$arrival == ""} {
       error "no clk arrival behind [$mux getName] in shift mode"
     }
-    set deficit [expr {$target - $arrival - $offset}]
-    if {$deficit > 0.9} {
-      set cell sg13g2_dlygate4sd3_1
-    } elseif {$deficit > 0.45} {
-      set cell sg13g2_dlygate4sd2_1
-    } elseif {$deficit > 0.2} {
-      set cell sg13g2_dlygate4sd1_1
-    } elseif {$deficit > $tolerance + 0.04} {
-      set cell sg13g2_buf_2
-    } else {
+    set cell [delay_cell [expr {$target - $arrival - $offset}]]
+    if {$cell == ""} {
       continue
     }
     delay_pin [$mux findITerm A1] $cell

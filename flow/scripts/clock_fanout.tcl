@@ -30,22 +30,24 @@ proc clock_driver_inst {net} {
 }
 
 # Count the groups that a clock net's loads need: at most 8 loads a group, and where the net
-# reaches register or macro clock pins, at most about 800 um of spread a group. A leaf net that
-# the tree builder ran across a band left its clock pins at over four times the slew limit.
+# reaches register or macro clock pins, at most about 800 um of spread a group, the driver's
+# place included. A leaf net that the tree builder ran across a band left its clock pins at over
+# four times the slew limit, and so did a wire repeater 420 um from the three registers it drove.
 proc split_count {net} {
   set loads [clock_loads $net]
   set groups [expr {int(ceil([llength $loads] / double($::fanout_limit)))}]
   set sinks 0
-  set x_min {}
+  set driver [clock_driver_inst $net]
+  set box [$driver getBBox]
+  lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] x_min x_max y_min y_max
   foreach iterm $loads {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^sg13g2_(sdf|df|dl[hl])} [$master getName]]} {
+    set pin [[$iterm getMTerm] getName]
+    if {([$master isBlock] && [string match A_*CLK $pin])
+        || ([regexp {^sg13g2_(sdf|df|dl[hl])} [$master getName]] && $pin in {CLK GATE GATE_N})} {
       incr sinks
     }
     lassign [$iterm getAvgXY] found x y
-    if {$x_min == ""} {
-      lassign [list $x $x $y $y] x_min x_max y_min y_max
-    }
     set x_min [expr {min($x_min, $x)}]
     set x_max [expr {max($x_max, $x)}]
     set y_min [expr {min($y_min, $y)}]
@@ -58,7 +60,8 @@ proc split_count {net} {
   return [expr {min($groups, [llength $loads])}]
 }
 
-# find the clock nets to split, driven by a tree buffer, a trunk buffer or a clock gate
+# find the clock nets to split, driven by a tree buffer, a trunk buffer, a wire repeater that the
+# tree step added, or a clock gate
 set crowded {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -70,7 +73,8 @@ foreach net [$block getNets] {
   }
   set name [$driver getName]
   set master [[$driver getMaster] getName]
-  if {!([string match clkbuf_* $name] || [string match clock_* $name] || [string match *lgcp* $master])} {
+  if {!([string match clkbuf_* $name] || [string match clock_* $name] || [string match *lgcp* $master]
+        || ([string match max_length* $name] && [$net getSigType] == "CLOCK"))} {
     continue
   }
   if {[split_count $net] > 1} {
