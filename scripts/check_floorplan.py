@@ -197,8 +197,9 @@ scan_enable = block.findNet("core_scan_en")
 
 
 def from_scan_enable(net):
-    """Whether a net is core_scan_en or hangs below it on buffers."""
-    for _ in range(12):
+    """Whether a net is core_scan_en or hangs below it on buffers: the scan enable tree is
+    about 11 levels deep, with repeaters from the pad's buffer."""
+    for _ in range(40):
         if net is None:
             return False
         if net == scan_enable:

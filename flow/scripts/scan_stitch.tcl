@@ -203,52 +203,78 @@ close $chain_file
 puts "Lockup latches: $latches"
 global_connect
 
-# Buffer the scan enable to the kit's fanout of 8, in groups of neighbours taken in the same strip
-# order as the chains. The resizer leaves the net alone, because its pad sets no fanout limit.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+# Buffer the scan enable as a tree of halves: the loads are cut at the median of their longer
+# spread until at most 8 remain, each such group gets a buffer at its centre, and each cut a
+# buffer between the centres of its two halves. A wire of over 600 um between two buffers gets
+# repeaters along it. (Groups taken in strip order, as the chains are, left the top levels as
+# stars across the die: 4.05 ns of slew and a fanout buffer on wires of 1.7 mm in run r008.)
+set ::se_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::se_count 0
+set ::se_repeat 600.0
+proc se_buffer {x y} {
+  set block [ord::get_db_block]
+  set name "u_scan_enable_buffer_[incr ::se_count]"
+  set buffer [odb::dbInst_create $block $::se_master $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+# Join a load at (x1, y1) to a driver's net at (x0, y0), with repeaters where the wire is long.
+proc se_link {net x0 y0 iterm x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int(ceil($length / $::se_repeat))}]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set f [expr {double($stage) / $stages}]
+    set repeater [se_buffer [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm X] getNet]
+  }
+  $iterm connect $net
+}
+# Build the tree over a list of {iterm x y} and return the root buffer as {buffer x y}.
+proc se_tree {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  if {[llength $loads] <= 8} {
+    set buffer [se_buffer $x $y]
+    set net [[$buffer findITerm X] getNet]
+    foreach load $loads {
+      [lindex $load 0] connect $net
+    }
+    return [list $buffer $x $y]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set children [list [se_tree [lrange $sorted 0 [expr {$half - 1}]]] [se_tree [lrange $sorted $half end]]]
+  set x [expr {([lindex $children 0 1] + [lindex $children 1 1]) / 2.0}]
+  set y [expr {([lindex $children 0 2] + [lindex $children 1 2]) / 2.0}]
+  set buffer [se_buffer $x $y]
+  set net [[$buffer findITerm X] getNet]
+  foreach child $children {
+    lassign $child inst child_x child_y
+    se_link $net $x $y [$inst findITerm A] $child_x $child_y
+  }
+  return [list $buffer $x $y]
+}
 set loads {}
 foreach iterm [$scan_enable getITerms] {
   if {[[$iterm getMTerm] getIoType] == "INPUT"} {
-    lappend loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
   }
 }
-set level 0
-while {[llength $loads] > 8} {
-  incr level
-  set placed {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {double([$box xMin]) / $::dbu}]
-    set y [expr {double([$box yMin]) / $::dbu}]
-    set strip [expr {int($y / $strip_height)}]
-    lappend placed [list $iterm $strip [expr {$strip % 2 ? -$x : $x}] $x $y]
-  }
-  set placed [lsort -integer -index 1 [lsort -real -index 2 $placed]]
-  set next {}
-  for {set first 0} {$first < [llength $placed]} {incr first 8} {
-    set group [lrange $placed $first [expr {$first + 7}]]
-    set name "u_scan_enable_buffer_${level}_[expr {$first / 8}]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block "${name}_out"]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $group {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $net
-      set sum_x [expr {$sum_x + [lindex $member 3]}]
-      set sum_y [expr {$sum_y + [lindex $member 4]}]
-    }
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $scan_enable
-    set count [llength $group]
-    $buffer setLocation [expr {round($sum_x / $count * $::dbu)}] [expr {round($sum_y / $count * $::dbu)}]
-    $buffer setPlacementStatus PLACED
-    lappend next [$buffer findITerm A]
-  }
-  set loads $next
+foreach load $loads {
+  [lindex $load 0] disconnect
 }
-puts "Scan enable buffered in $level levels"
+set ::se_root [se_tree $loads]
+[[lindex $::se_root 0] findITerm A] connect $scan_enable
+puts "Scan enable: $::se_count buffers for [llength $loads] loads"
 global_connect
 
 # Put a strong buffer at the core edge beside the scan_en and test_mode pads, because each pad's
@@ -279,5 +305,16 @@ foreach pad {u_pad_scan_en.u_cell u_pad_test_mode.u_cell} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "  %s at (%.1f, %.1f)" $name [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  # the scan enable's tree root gets repeaters on a long wire from the pad's buffer
+  if {$pad eq "u_pad_scan_en.u_cell"} {
+    lassign $::se_root root root_x root_y
+    set root_pin [$root findITerm A]
+    if {[$root_pin getNet] ne $output} {
+      error "scan enable tree root not on the output of $name"
+    }
+    $root_pin disconnect
+    se_link $output [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] $root_pin $root_x $root_y
+  }
 }
+puts "Scan enable: $::se_count buffers with the repeaters from the pad"
 global_connect
