@@ -44,7 +44,8 @@ CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk flow/sdc/flow.sdc $(addprefix $(S
 GRT_INPUTS := $(BUILD)/cts.stamp flow/route.mk $(SCRIPTS)/global_route_pre.tcl
 ROUTE_INPUTS := $(BUILD)/grt.stamp
 ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc flow/sdc/func.sdc flow/sdc/shift.sdc \
-	$(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_clock.tcl eco_hold_pins.tcl eco_repair.tcl clock_fanout.tcl clock_balance.tcl \
+	$(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_clock.tcl eco_hold_pins.tcl eco_repair.tcl eco_common.tcl \
+	eco_second.tcl clock_fanout.tcl clock_balance.tcl \
 	global_route_pre.tcl)
 FINAL_INPUTS := $(BUILD)/eco.stamp $(SCRIPTS)/fill.py
 
@@ -137,9 +138,11 @@ $(BUILD)/grt.odb: $(BUILD)/grt.stamp $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/grt.odb
 	$(call run_stage,route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,5_route)
 
-# Repair round on the routed database: extract it, balance the clock leaves on the routed
-# arrivals, list the shift hold misses at the fast corner, then repair slew, capacitance, setup
-# and hold and route again.
+# Repair rounds on the routed database. The first extracts it, balances the clock leaves on the
+# routed arrivals, lists the shift hold misses at the fast corner, then repairs slew,
+# capacitance, setup and hold and routes the whole design again. The second extracts that
+# result, lists the shift hold misses again, upsizes the drivers of pins over a slew or
+# capacitance limit, repairs hold, and routes only the nets that it changed.
 include flow/eco.mk
 ECO_WORK := $(abspath $(BUILD)/eco_work)
 IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
@@ -172,12 +175,27 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_shift_fast.txt ECO_NEW_CELLS=$(ECO_WORK)/clock_cells.txt \
 	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/clock.odb ECO_OUTPUT=$(ECO_WORK)/eco.odb \
-	  $(ECO_OPENROAD) $(SCRIPTS)/eco_repair.tcl >$(ECO_WORK)/repair.log 2>&1; \
+	  ECO_LOG=$(ECO_WORK)/repair.log $(ECO_OPENROAD) $(SCRIPTS)/eco_repair.tcl >$(ECO_WORK)/repair.log 2>&1; \
 	status=$$?; grep -E '^(eco:|worst)' $(ECO_WORK)/repair.log; \
 	test $$status -eq 0 || { tail -20 $(ECO_WORK)/repair.log; exit 1; }; \
+	mkdir -p $(ECO_WORK)/second; \
+	$(ECO_ENV) ECO_SPEF_DIR=$(ECO_WORK)/second ECO_INPUT=$(ECO_WORK)/eco.odb $(ECO_OPENROAD) $(SCRIPTS)/eco_extract.tcl \
+	  >$(ECO_WORK)/extract2.log 2>&1 || { tail -20 $(ECO_WORK)/extract2.log; exit 1; }; \
+	$(ECO_ENV) ECO_LIBS="$(ECO_LIBS_fast)" ECO_SPEF=$(ECO_WORK)/second/fast.spef ECO_SDC=$(CURDIR)/flow/sdc/shift.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$(ECO_WORK)/eco.odb ECO_OUTPUT=$(ECO_WORK)/hold_shift_fast2.txt \
+	  $(ECO_OPENROAD) $(SCRIPTS)/eco_hold_pins.tcl >$(ECO_WORK)/hold_shift_fast2.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/hold_shift_fast2.log; exit 1; }; \
+	tail -1 $(ECO_WORK)/hold_shift_fast2.log; \
+	$(ECO_ENV) ECO_SPEF_DIR=$(ECO_WORK)/second ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_shift_fast2.txt \
+	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/eco.odb ECO_OUTPUT=$(ECO_WORK)/eco2.odb \
+	  ECO_LOG=$(ECO_WORK)/second.log $(ECO_OPENROAD) $(SCRIPTS)/eco_second.tcl >$(ECO_WORK)/second.log 2>&1; \
+	status=$$?; grep -E '^(eco2?:|worst)' $(ECO_WORK)/second.log; \
+	test $$status -eq 0 || { tail -20 $(ECO_WORK)/second.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
 	cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
-	cp $(ECO_WORK)/eco.odb $@
+	cp $(ECO_WORK)/eco2.odb $@
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIDE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk))

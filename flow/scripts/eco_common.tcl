@@ -1,0 +1,234 @@
+# Procedures that both repair rounds share
+
+# Each net's pins, and each cell's master and place, so that a round legalises and routes again
+# only what it changed.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set ::nets_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::nets_before [$net getName] [net_pins $net]
+    }
+  }
+  set ::cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::cells_before [$inst getName] [cell_state $inst]
+  }
+}
+
+# Delay each register pin that misses hold in shift (ECO_SHIFT_HOLD: pin and slack a line),
+# stepping down to a shorter delay where setup would break.
+proc eco_shift_hold {prefix} {
+  set hold_pins [dict create]
+  set in [open $::env(ECO_SHIFT_HOLD)]
+  while {[gets $in line] >= 0} {
+    lassign $line name slack
+    dict set hold_pins $name $slack
+  }
+  close $in
+  set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+  set count 0
+  dict for {name slack} $hold_pins {
+    set cell [string map {[ \\[ ] \\]} [file dirname $name]]
+    set pin [get_pins $cell/[file tail $name]]
+    set index [expr {$slack < -0.1 ? 0 : 1}]
+    set buffer ${prefix}_$count
+    insert_buffer -buffer_cell [lindex $delay_cells $index] -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
+    while {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) && $index < [llength $delay_cells] - 1} {
+      incr index
+      replace_cell $buffer [lindex $delay_cells $index]
+    }
+    incr count
+  }
+  return $count
+}
+
+# Legalise the new and resized cells only.
+proc eco_legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $::cells_before $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# The cells that are new, resized or moved, and the nets whose pins changed or that reach such a
+# cell.
+proc eco_changes {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne [cell_state $inst]} {
+      lappend cells $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  set changed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $::nets_before [$net getName]]
+        || [dict get $::nets_before [$net getName]] ne [net_pins $net])} {
+      incr changed
+      dict set nets [$net getName] 1
+    }
+  }
+  return [list $cells $changed [dict keys $nets]]
+}
+
+# Repair antennas in the routing session, up to ECO_ANTENNA_ROUNDS rounds.
+proc eco_antennas {route_args} {
+  set round 0
+  while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    eco_detailed_route $route_args
+    incr round
+  }
+}
+
+# Detailed routing. Where the router stops on a pin without an access point (DRT-1231), that
+# pin's net loses its wires too and the route is run again, up to 6 times. The pins are read from
+# the session's log, ECO_LOG.
+proc eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  set tries 0
+  while {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message] || [incr tries] > 6} {
+      error $message
+    }
+    set pins {}
+    foreach line [split [exec cat $::env(ECO_LOG)] \n] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    set cleared 0
+    foreach pin [lsort -unique $pins] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: pin $pin of DRT-1231 not found"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+        puts "eco: [[$iterm getNet] getName] unrouted for $pin (DRT-1231)"
+      }
+    }
+    if {$cleared == 0} {
+      error "eco: DRT-1231 again on nets already unrouted: $message"
+    }
+  }
+}
+
+# Pins over a slew or capacitance limit, from the timer's own report. The pads' pad pins are left
+# out, as sign-off leaves them (the 16 mA pad's Liberty limits them below the board load).
+proc eco_limit_pins {} {
+  set pins {}
+  foreach check {-max_slew -max_capacitance} {
+    sta::with_output_to_variable text [list report_check_types $check -violators]
+    foreach line [split $text \n] {
+      if {[string match *VIOLATED* $line]} {
+        set name [lindex $line 0]
+        if {![string match u_pad_*/pad $name]} {
+          lappend pins $name
+        }
+      }
+    }
+  }
+  # The SRAM's input slew limit is 0.476 ns at the typical corner and 0.38 at the fast one, which
+  # this session does not time; both hold where the slow slew stays under about 0.60 ns (run
+  # r008: 0.635 slow, 0.499 typical, 0.403 fast at one A_DIN pin). Pins over 0.55 ns at the slow
+  # corner count as over.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins $name]
+        if {$pin ne "" && [get_property $pin slew_max] > 0.55} {
+          lappend pins $name
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Upsize the driver of each pin over a limit by two sizes of its own function (sg13g2_buf_1 to
+# sg13g2_buf_4), in up to three rounds. Unlike repair_design, this adds no buffer whose new wire
+# the placement estimate would time: such buffers gave 1.97 ns of slew once routed, in a trial
+# on run r008.
+proc eco_upsize {} {
+  set resized 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach name [eco_limit_pins] {
+      set pin [get_pins $name]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} {
+        set net [get_nets -of_objects $pin]
+        set pin [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $pin] != 1} {
+          continue
+        }
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    set count 0
+    foreach cell [dict keys $drivers] {
+      set master [get_property [get_cells $cell] ref_name]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> function size]} {
+        continue
+      }
+      set sizes {}
+      foreach lib_cell [get_lib_cells */${function}_*] {
+        set other [get_name $lib_cell]
+        if {[regexp "^${function}_(\[0-9\]+)\$" $other -> other_size] && $other_size > $size} {
+          lappend sizes $other_size
+        }
+      }
+      set sizes [lsort -integer -unique $sizes]
+      if {[llength $sizes] == 0} {
+        continue
+      }
+      set target ${function}_[lindex $sizes [expr {min(1, [llength $sizes] - 1)}]]
+      replace_cell $cell $target
+      incr count
+    }
+    puts "eco: upsize round $round: $count drivers"
+    incr resized $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $resized
+}

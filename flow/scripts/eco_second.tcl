@@ -1,0 +1,52 @@
+# Second repair round on the routed database
+
+# The first round routes the whole design again, which moves wires, the clock's too, after its
+# repairs: in run r008 that left one hold miss of -0.093 ns at a macro data pin, 38 slew and 5
+# capacitance misses. This round times the first round's extracted result, repairs slew,
+# capacitance and hold (shift's too) with the setup margin kept, and routes again only the nets
+# that it changed.
+source $::env(FLOW_SCRIPTS)/eco_load.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+eco_snapshot
+
+puts "eco2: before the round"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+remove_fillers
+global_route -start_incremental
+
+# Upsize the drivers of pins over a slew or capacitance limit, then repair hold at both
+# corners with the setup margin kept.
+puts "eco2: [eco_upsize] drivers upsized"
+puts "eco2: [eco_shift_hold eco2_hold] shift hold delay cells"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+puts "eco2: after the repairs, before routing"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+eco_legalize
+lassign [eco_changes] cells changed nets
+puts "eco2: [llength $cells] cells new, resized or moved, $changed nets changed, [llength $nets] nets to route"
+
+# route only the nets that changed, or that reach a cell that changed
+foreach name $nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set route_args [list -output_drc $::env(ECO_WORK)/route2_drc.rpt -droute_end_iter 64 -verbose 1]
+eco_detailed_route $route_args
+eco_antennas $route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(ECO_OUTPUT)
+if {![design_is_routed -verbose]} {
+  file rename -force $::env(ECO_OUTPUT) $::env(ECO_WORK)/unrouted2.odb
+  error "eco2: unrouted nets left"
+}
