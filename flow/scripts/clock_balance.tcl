@@ -12,6 +12,7 @@ set macro_lead 0.3
 # A group within the tolerance is left alone. The smallest delay cell (sg13g2_buf_2, about
 # 0.12 ns at the slow corner) is used only from 0.04 ns above it, so that it rarely overshoots.
 set ::tolerance 0.08
+set ::clock_offset_mode func
 
 # Collect the clock pins of registers and macros behind a net, through the tree's buffers.
 proc leaf_pins {net} {
@@ -34,7 +35,10 @@ proc leaf_pins {net} {
   return $pins
 }
 
-# Latest rising clk arrival over a list of pins, or nothing when clk does not reach them.
+# Latest rising clk arrival over a list of pins, or nothing when clk does not reach them. On a
+# routed database each pin's arrival is the placement estimate plus that pin's offset from its
+# extracted arrival (::clock_pin_offsets, per mode: func or shift), which the caller reads before
+# any net is split.
 proc latest_arrival {pins} {
   set latest {}
   foreach name $pins {
@@ -47,6 +51,9 @@ proc latest_arrival {pins} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
+    if {[info exists ::clock_pin_offsets] && [dict exists $::clock_pin_offsets $::clock_offset_mode $name]} {
+      set arrival [expr {$arrival + [dict get $::clock_pin_offsets $::clock_offset_mode $name]}]
+    }
     if {$latest == "" || $arrival > $latest} {
       set latest $arrival
     }
@@ -117,6 +124,47 @@ proc delay_pin {iterm master_name} {
   set box [[$iterm getInst] getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# After a round, step each of its delay cells down to a shorter one while the pins behind it
+# arrive later than the target by more than the tolerance, and take out a sg13g2_buf_2 that is
+# still late; those pins are then not delayed again. Entries are {cell pins lead}. (In a trial
+# on run r008's routed tree a sg13g2_buf_2 put 0.41 ns on a branch whose deficit was 0.19.)
+set ::delay_skip [dict create]
+proc trim_delays {entries target} {
+  estimate_parasitics -placement
+  set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set trimmed 0
+  foreach entry $entries {
+    lassign $entry inst pins lead
+    while {1} {
+      set arrival [latest_arrival $pins]
+      if {$arrival == "" || $arrival <= $target - $lead + $::tolerance} {
+        break
+      }
+      set master [[$inst getMaster] getName]
+      incr trimmed
+      if {[dict exists $shorter $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $shorter $master]]
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[[$iterm getMTerm] getIoType] == "INPUT"} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      dict set ::delay_skip [lindex [lsort $pins] 0]/[llength $pins] 1
+      break
+    }
+  }
+  return $trimmed
 }
 
 # The delay cell for a deficit in ns, or nothing within the tolerance: the longest whose delay
@@ -170,92 +218,6 @@ foreach name $leaf_nets {
   }
 }
 puts "Balancing [llength $groups] leaf groups"
-
-# On a routed database the caller has read the extracted parasitics. Each group then keeps the
-# difference between its extracted and its estimated arrival, so that the rounds below, which
-# estimate again after every change, aim at the routed arrivals.
-proc arrival_offsets {groups} {
-  set arrivals {}
-  foreach group $groups {
-    lappend arrivals [latest_arrival [lindex $group 1]]
-  }
-  estimate_parasitics -placement
-  set updated {}
-  foreach group $groups routed $arrivals {
-    set estimated [latest_arrival [lindex $group 1]]
-    if {$routed != "" && $estimated != ""} {
-      lset group 3 [expr {$routed - $estimated}]
-    }
-    lappend updated $group
-  }
-  return $updated
-}
-set routed [expr {[info exists ::env(CLOCK_ROUTED)] && $::env(CLOCK_ROUTED)}]
-if {$routed} {
-  set groups [arrival_offsets $groups]
-}
-
-# Delay the early groups in rounds, measuring again after each, since a cell's delay depends on
-# the tree it drives.
-for {set round 1} {$round <= 8} {incr round} {
-  estimate_parasitics -placement
-  set target {}
-  set arrivals {}
-  foreach group $groups {
-    lassign $group net pins lead offset
-    set arrival [latest_arrival $pins]
-    if {$arrival != ""} {
-      set arrival [expr {$arrival + $offset}]
-    }
-    lappend arrivals $arrival
-    if {$arrival != "" && $lead == 0.0 && ($target == "" || $arrival > $target)} {
-      set target $arrival
-    }
-  }
-  if {$round == 1} {
-    set ranked {}
-    foreach group $groups arrival $arrivals {
-      if {$arrival != ""} {
-        lappend ranked [list [[lindex $group 0] getName] $arrival [llength [lindex $group 1]]]
-      }
-    }
-    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 7] {
-      puts [format "  latest leaf net %-40s %.3f ns, %d sinks" {*}$entry]
-    }
-  }
-  set moved 0
-  set updated {}
-  foreach group $groups arrival $arrivals {
-    lassign $group net pins lead offset
-    if {$arrival == ""} {
-      lappend updated $group
-      continue
-    }
-    set cell [delay_cell [expr {$target - $lead - $arrival}]]
-    if {$cell == ""} {
-      lappend updated $group
-      continue
-    }
-    # Delay the driver's input, so that the driver still carries the leaf net. A delay cell
-    # that drove the leaf itself left its clock pins at over twice the slew limit.
-    set driver [clock_driver $net]
-    set driver_master [[$driver getMaster] getName]
-    if {[string match *lgcp* $driver_master]} {
-      delay_pin [$driver findITerm CLK] $cell
-    } elseif {[regexp {^sg13g2_buf} $driver_master]} {
-      delay_pin [$driver findITerm A] $cell
-    } else {
-      set net [delay_net $net $cell]
-    }
-    incr moved
-    lappend updated [list $net $pins $lead $offset]
-  }
-  set groups $updated
-  puts [format "round %d: latest register arrival %.3f ns, %d groups delayed" $round $target $moved]
-  if {$moved == 0} {
-    break
-  }
-}
 
 # Balance the branches inside each leaf tree. A leaf net's tree can reach its registers through
 # different numbers of buffers, as where the fanout and spread repair splits one side of a net
@@ -323,22 +285,6 @@ proc branch_walk {group visit} {
     }
   }
 }
-set ::branch_offsets [dict create]
-proc branch_record {key_prefix iterm pins lead mixed} {
-  dict set ::branch_offsets [branch_key $pins] [latest_arrival $pins]
-  return 1
-}
-proc branch_offset {iterm pins lead mixed} {
-  set key [branch_key $pins]
-  set estimated [latest_arrival $pins]
-  set routed [dict get $::branch_offsets $key]
-  if {$routed != "" && $estimated != ""} {
-    dict set ::branch_offsets $key [expr {$routed - $estimated}]
-  } else {
-    dict set ::branch_offsets $key 0.0
-  }
-  return 1
-}
 proc branch_delay {iterm pins lead mixed} {
   if {$mixed} {
     return 1
@@ -347,11 +293,10 @@ proc branch_delay {iterm pins lead mixed} {
   if {$arrival == ""} {
     return 0
   }
-  set key [branch_key $pins]
-  if {[dict exists $::branch_offsets $key]} {
-    set arrival [expr {$arrival + [dict get $::branch_offsets $key]}]
-  }
   set deficit [expr {$::branch_target - $lead - $arrival}]
+  if {[dict exists $::delay_skip [branch_key $pins]]} {
+    return 1
+  }
   set cell [delay_cell $deficit]
   if {$cell == ""} {
     return 1
@@ -360,63 +305,126 @@ proc branch_delay {iterm pins lead mixed} {
   if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]] && $deficit < $::sink_tolerance} {
     return 1
   }
-  delay_pin $iterm $cell
+  lappend ::branch_cells [list [delay_pin $iterm $cell] $pins $lead]
   incr ::branch_moved
   return 0
 }
-set ::branch_target $target
-set ::sink_tolerance 0.25
-if {$routed} {
-  read_routed_parasitics
-  foreach group $groups {
-    branch_walk $group {branch_record x}
-  }
-  estimate_parasitics -placement
-  foreach group $groups {
-    branch_walk $group branch_offset
-  }
-}
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set ::branch_moved 0
-  foreach group $groups {
-    branch_walk $group branch_delay
-  }
-  puts [format "branch round %d: %d branches delayed" $round $::branch_moved]
-  if {$::branch_moved == 0} {
-    break
-  }
-}
-
-# report the spread that the balancing leaves, on its own estimate
-set spread {}
-foreach group $groups {
-  lassign $group net pins lead offset
-  foreach name $pins {
-    set arrival [latest_arrival [list $name]]
-    if {$arrival != "" && $lead == 0.0} {
-      lappend spread [list [expr {$arrival + ([dict exists $::branch_offsets [branch_key [list $name]]]
-        ? [dict get $::branch_offsets [branch_key [list $name]]] : $offset)}] $name]
-    }
-  }
-}
-set spread [lsort -real -index 0 $spread]
-puts [format "balanced registers: %.3f ns at %s to %.3f ns at %s" {*}[lindex $spread 0] {*}[lindex $spread end]]
-
-# In shift mode the in_clk and spi_sck roots select clk, which reaches their muxes from an early
-# tap of the trunk. Delay each mux's clk input so that its registers arrive with the core's. The
-# functional input of the mux is left alone.
-set_case_analysis 1 [get_ports test_mode]
+# the in_clk and spi_sck muxes, for the shift-mode balancing below
 set muxes {}
 foreach inst [$block getInsts] {
   if {[string match *_mux.u_cell [$inst getName]]} {
     lappend muxes [list $inst [leaf_pins [[$inst findITerm X] getNet]] 0.0 0.0]
   }
 }
-if {$routed} {
-  read_routed_parasitics
-  set muxes [arrival_offsets $muxes]
+
+# Delay the early groups in rounds, measuring again after each, since a cell's delay depends on
+# the tree it drives.
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set target {}
+  set arrivals {}
+  foreach group $groups {
+    lassign $group net pins lead offset
+    set arrival [latest_arrival $pins]
+    if {$arrival != ""} {
+      set arrival [expr {$arrival + $offset}]
+    }
+    lappend arrivals $arrival
+    if {$arrival != "" && $lead == 0.0 && ($target == "" || $arrival > $target)} {
+      set target $arrival
+    }
+  }
+  if {$round == 1} {
+    set ranked {}
+    foreach group $groups arrival $arrivals {
+      if {$arrival != ""} {
+        lappend ranked [list [[lindex $group 0] getName] $arrival [llength [lindex $group 1]]]
+      }
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 7] {
+      puts [format "  latest leaf net %-40s %.3f ns, %d sinks" {*}$entry]
+    }
+  }
+  set moved 0
+  set cells {}
+  set updated {}
+  foreach group $groups arrival $arrivals {
+    lassign $group net pins lead offset
+    if {$arrival == ""} {
+      lappend updated $group
+      continue
+    }
+    set cell [delay_cell [expr {$target - $lead - $arrival}]]
+    if {$cell == "" || [dict exists $::delay_skip [lindex [lsort $pins] 0]/[llength $pins]]} {
+      lappend updated $group
+      continue
+    }
+    # Delay the driver's input, so that the driver still carries the leaf net. A delay cell
+    # that drove the leaf itself left its clock pins at over twice the slew limit.
+    set driver [clock_driver $net]
+    set driver_master [[$driver getMaster] getName]
+    if {[string match *lgcp* $driver_master]} {
+      lappend cells [list [delay_pin [$driver findITerm CLK] $cell] $pins $lead]
+    } elseif {[regexp {^sg13g2_buf} $driver_master]} {
+      lappend cells [list [delay_pin [$driver findITerm A] $cell] $pins $lead]
+    } else {
+      set net [delay_net $net $cell]
+    }
+    incr moved
+    lappend updated [list $net $pins $lead $offset]
+  }
+  set groups $updated
+  set trimmed [trim_delays $cells $target]
+  puts [format "round %d: latest register arrival %.3f ns, %d groups delayed, %d steps shorter" $round $target $moved $trimmed]
+  if {$moved == 0} {
+    break
+  }
 }
+
+# Report the registers' spread in func, latest and earliest, with a label.
+proc spread_report {label} {
+  set spread {}
+  foreach group $::groups {
+    lassign $group net pins lead offset
+    if {$lead != 0.0} {
+      continue
+    }
+    foreach name $pins {
+      set arrival [latest_arrival [list $name]]
+      if {$arrival != ""} {
+        lappend spread [list $arrival $name]
+      }
+    }
+  }
+  set spread [lsort -real -index 0 $spread]
+  puts [format "%s: %.3f ns at %s to %.3f ns at %s" $label {*}[lindex $spread 0] {*}[lindex $spread end]]
+}
+
+set ::branch_target $target
+set ::sink_tolerance 0.25
+set ::groups $groups
+spread_report "leaf groups balanced"
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set ::branch_moved 0
+  set ::branch_cells {}
+  foreach group $groups {
+    branch_walk $group branch_delay
+  }
+  set trimmed [trim_delays $::branch_cells $::branch_target]
+  puts [format "branch round %d: %d branches delayed, %d steps shorter" $round $::branch_moved $trimmed]
+  if {$::branch_moved == 0} {
+    break
+  }
+}
+
+spread_report "balanced registers"
+
+# In shift mode the in_clk and spi_sck roots select clk, which reaches their muxes from an early
+# tap of the trunk. Delay each mux's clk input so that its registers arrive with the core's. The
+# functional input of the mux is left alone.
+set_case_analysis 1 [get_ports test_mode]
+set ::clock_offset_mode shift
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set moved 0
@@ -439,4 +447,5 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 set_case_analysis 0 [get_ports test_mode]
+set ::clock_offset_mode func
 global_connect

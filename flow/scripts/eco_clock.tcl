@@ -12,7 +12,46 @@ foreach inst [$block getInsts] {
 # the routed arrivals. The tree builder's estimate missed them by -0.23 to +0.37 ns, because the
 # placement estimate does not see how the clock wires detour on Metal4 and Metal5 around the
 # macros. The new cells stand over others until the repair session legalises them.
-set ::env(CLOCK_ROUTED) 1
+#
+# Each register and macro clock pin's offset, its extracted clk arrival less its estimated one,
+# is read first, in func and in shift (test_mode at 1), while every net still fits its extracted
+# parasitics. The balancing then estimates after each change and adds the offsets.
+proc clock_pin_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {([$master isBlock] && [string match A_*CLK $pin])
+          || ([regexp {^sg13g2_(sdf|df|dl)} [$master getName]] && $pin in {CLK GATE GATE_N})} {
+        set name "[$inst getName]/$pin"
+        set sta_pin [get_pins $name]
+        if {[lsearch -exact [lmap clock [get_property $sta_pin clocks] {get_name $clock}] clk] >= 0} {
+          dict set arrivals $name [get_property $sta_pin arrival_max_rise]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+set routed_arrivals [dict create]
+foreach {mode value} {func 0 shift 1} {
+  set_case_analysis $value [get_ports test_mode]
+  dict set routed_arrivals $mode [clock_pin_arrivals]
+}
+estimate_parasitics -placement
+set ::clock_pin_offsets [dict create]
+foreach {mode value} {func 0 shift 1} {
+  set_case_analysis $value [get_ports test_mode]
+  set estimated [clock_pin_arrivals]
+  dict for {name arrival} [dict get $routed_arrivals $mode] {
+    if {[dict exists $estimated $name]} {
+      dict set ::clock_pin_offsets $mode $name [expr {$arrival - [dict get $estimated $name]}]
+    }
+  }
+  puts "clock pin offsets in $mode: [dict size [dict get $::clock_pin_offsets $mode]] pins"
+}
+set_case_analysis 0 [get_ports test_mode]
 source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 

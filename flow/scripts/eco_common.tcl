@@ -232,3 +232,19 @@ proc eco_upsize {} {
   }
   return $resized
 }
+
+# Route in detail with antenna repair, fill the rows again, write ECO_OUTPUT, then fail on any
+# net left unrouted (the database is then kept as UNROUTED in ECO_WORK).
+proc eco_route_and_write {drc_report unrouted label} {
+  set route_args [list -output_drc $::env(ECO_WORK)/$drc_report -droute_end_iter 64 -verbose 1]
+  eco_detailed_route $route_args
+  eco_antennas $route_args
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(ECO_OUTPUT)
+  if {![design_is_routed -verbose]} {
+    file rename -force $::env(ECO_OUTPUT) $::env(ECO_WORK)/$unrouted
+    error "$label: unrouted nets left"
+  }
+}

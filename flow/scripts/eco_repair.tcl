@@ -54,20 +54,7 @@ foreach net [$block getNets] {
 }
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-set route_args [list -output_drc $::env(ECO_WORK)/route_drc.rpt -droute_end_iter 64 -verbose 1]
-eco_detailed_route $route_args
 
-# repair antennas in the same session, as the route stage does
-eco_antennas $route_args
-
-# fill the rows again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# write the database, then fail on any net left unrouted
-write_db $::env(ECO_OUTPUT)
-if {![design_is_routed -verbose]} {
-  file rename -force $::env(ECO_OUTPUT) $::env(ECO_WORK)/unrouted.odb
-  error "eco: unrouted nets left"
-}
+# route in detail with antenna repair in the same session, as the route stage does, fill the
+# rows again and write the database
+eco_route_and_write route_drc.rpt unrouted.odb eco

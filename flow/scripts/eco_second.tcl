@@ -37,16 +37,4 @@ foreach name $nets {
   }
 }
 global_route -end_incremental
-set route_args [list -output_drc $::env(ECO_WORK)/route2_drc.rpt -droute_end_iter 64 -verbose 1]
-eco_detailed_route $route_args
-eco_antennas $route_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(ECO_OUTPUT)
-if {![design_is_routed -verbose]} {
-  file rename -force $::env(ECO_OUTPUT) $::env(ECO_WORK)/unrouted2.odb
-  error "eco2: unrouted nets left"
-}
+eco_route_and_write route2_drc.rpt unrouted2.odb eco2
