@@ -6,3 +6,7 @@ ECO_HOLD_MARGIN = 0.05
 
 # antenna repair rounds after the detailed route
 ECO_ANTENNA_ROUNDS = 3
+
+# hold margin of the SRAM inputs in the second round: the routed result has missed its
+# estimate there by 0.13 ns (run r010)
+ECO_MACRO_HOLD_MARGIN = 0.15

@@ -14,6 +14,12 @@ set macro_lead 0.3
 set ::tolerance 0.08
 set ::clock_offset_mode func
 
+# The latest arrival that the groups are balanced to. The insertion limit is 3.5 ns from the clk
+# pad with the 5% late derate, so 3.33 ns without it; the routed tree of the repair stage has
+# ended up to 0.1 ns away from its own estimate. (In a trial the repair stage balanced every
+# group to one late bist_fail branch at 3.348 ns.)
+set ::target_cap 3.2
+
 # Collect the clock pins of registers and macros behind a net, through the tree's buffers.
 proc leaf_pins {net} {
   set pins {}
@@ -333,6 +339,10 @@ for {set round 1} {$round <= 8} {incr round} {
     if {$arrival != "" && $lead == 0.0 && ($target == "" || $arrival > $target)} {
       set target $arrival
     }
+  }
+  # A late group is not chased past the cap: it stays late alone.
+  if {$target != "" && $target > $::target_cap} {
+    set target $::target_cap
   }
   if {$round == 1} {
     set ranked {}

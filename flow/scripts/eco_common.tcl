@@ -26,8 +26,18 @@ proc eco_snapshot {} {
   }
 }
 
-# Delay each register pin that misses hold in shift (ECO_SHIFT_HOLD: pin and slack a line),
-# stepping down to a shorter delay where setup would break.
+# Put a delay cell ahead of one pin, stepping down to a shorter one where setup would break.
+# The ladder starts at INDEX of sg13g2_dlygate4sd3_1, _sd2_1, _sd1_1 and sg13g2_buf_1.
+proc eco_delay_pin {pin index buffer} {
+  set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+  insert_buffer -buffer_cell [lindex $delay_cells $index] -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
+  while {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) && $index < [llength $delay_cells] - 1} {
+    incr index
+    replace_cell $buffer [lindex $delay_cells $index]
+  }
+}
+
+# Delay each register pin that misses hold in shift (ECO_SHIFT_HOLD: pin and slack a line).
 proc eco_shift_hold {prefix} {
   set hold_pins [dict create]
   set in [open $::env(ECO_SHIFT_HOLD)]
@@ -36,19 +46,40 @@ proc eco_shift_hold {prefix} {
     dict set hold_pins $name $slack
   }
   close $in
-  set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
   set count 0
   dict for {name slack} $hold_pins {
     set cell [string map {[ \\[ ] \\]} [file dirname $name]]
     set pin [get_pins $cell/[file tail $name]]
-    set index [expr {$slack < -0.1 ? 0 : 1}]
-    set buffer ${prefix}_$count
-    insert_buffer -buffer_cell [lindex $delay_cells $index] -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
-    while {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) && $index < [llength $delay_cells] - 1} {
-      incr index
-      replace_cell $buffer [lindex $delay_cells $index]
-    }
+    eco_delay_pin $pin [expr {$slack < -0.1 ? 0 : 1}] ${prefix}_$count
     incr count
+  }
+  return $count
+}
+
+# Delay each SRAM input pin whose hold slack, at either corner, is under the margin. The SRAM's
+# hold time is 0.83 ns at the slow corner, so a macro clock that routes later than its estimate
+# costs hold there first: in run r010 the second round's repair left A_DIN[31] of one macro at
+# +0.05 ns on its estimate and -0.080 ns at sign-off.
+proc eco_macro_hold {margin prefix} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $margin} {
+        eco_delay_pin $pin [expr {$slack < 0.0 ? 1 : 2}] ${prefix}_$count
+        incr count
+      }
+    }
   }
   return $count
 }

@@ -16,9 +16,11 @@ report_worst_slack -min -digits 3
 remove_fillers
 global_route -start_incremental
 
-# Upsize the drivers of pins over a slew or capacitance limit, then repair hold at both
-# corners with the setup margin kept.
+# Upsize the drivers of pins over a slew or capacitance limit, delay the SRAM inputs short of
+# their hold margin, then repair hold at both corners with the setup margin kept.
 puts "eco2: [eco_upsize] drivers upsized"
+# SRAM inputs short of the hold margin get a delay cell first, on the extracted timing
+puts "eco2: [eco_macro_hold $::env(ECO_MACRO_HOLD_MARGIN) eco2_macro_hold] SRAM input delay cells"
 puts "eco2: [eco_shift_hold eco2_hold] shift hold delay cells"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 puts "eco2: after the repairs, before routing"
