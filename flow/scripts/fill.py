@@ -149,6 +149,16 @@ for x in range(origin.left, origin.right, um(5.8)):
     bar_columns.insert(pya.Box(x, origin.bottom, x + um(4.8), origin.top))
 bars = (bars - wide) + (wide & bar_columns)
 bars = bars.sized(-um(0.5)).sized(um(0.5)).with_area(um(1.0) * um(1.0), None, False)
+
+# Drop the bars that still break the filler width (1.0 um) or space (0.42 um) rules against the
+# bars and the fill cells' squares: where a strip follows the seal ring's 45-degree corners, and
+# where two bars meet at a corner (run r010: AFil.a1 5 markers, AFil.b 1).
+squares = pya.Region(top.begin_shapes_rec(layout.layer(1, 22)))
+activ_filler = (bars + squares).merged()
+bad = activ_filler.width_check(um(1.0)).polygons(1) + activ_filler.space_check(um(0.42)).polygons(1)
+dropped = bars.interacting(bad)
+bars = bars.not_interacting(bad)
+say(f"Activ bars: {dropped.count()} dropped for the filler width and space rules")
 top.shapes(layout.layer(1, 22)).insert(bars)
 say(f"Activ bars {bars.count()} shapes, {bars.area() * dbu * dbu / 1e6:.3f} mm2")
 
