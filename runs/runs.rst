@@ -118,3 +118,33 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - see record
      -
      - one hold miss at a macro data pin; electrical, clocks and the routing check's ``top_layer`` fail
+   * - :doc:`r009_refilled_repeat`
+     - 2026-12-25
+     - ``make signoff`` from a clean checkout (c4482f9), stopped in two deck tables
+     - +0.606
+     - 0
+     - -0.093
+     - 0
+     - every finished table clean but ``Pad.fR``; no verdict
+     -
+     - repeats r008 figure for figure, with the fill of 980cb53
+   * - :doc:`r010_second_round`
+     - 2026-12-25
+     - ``make signoff`` from a clean checkout (57c1b28); decks run again alone
+     - +0.259
+     - 0
+     - -0.080
+     - 0
+     - ``AFil.a1`` 5, ``AFil.b`` 1 (fill bars); LVS passes
+     -
+     - insertion 3.34 ns, skew 0.60 ns (slow func, extracted); one electrical and one clock-pin miss
+   * - :doc:`r011_sram_hold`
+     - 2026-12-25
+     - ``make signoff`` from a clean checkout (463bb2d), decks not finished
+     - +0.291
+     - 0
+     - +0.052
+     - 0
+     - not finished
+     -
+     - insertion 3.12 ns, skew 0.51 ns (slow func); shift skew 0.78 ns; one electrical and one clock-pin miss

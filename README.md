@@ -9,39 +9,41 @@ ramp. The chip is IHP SG13G2 with a 100 MHz core clock and 65 pads. It is **not 
 
 <img src="doc/images/layout.png" width="360" alt="standard cells and macros of the routed chip">
 
-The picture shows the routed chip of run r008 without its fill cells: the pad ring, the four
+The picture shows the routed chip of run r011 without its fill cells: the pad ring, the four
 macro rows with their pins facing the north and south bands, and the logic in the centre band.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). The RTL is that of commit 8b8f1e8,
-which is still the RTL of this commit. Run r008 is `make signoff` from a clean checkout of
-81bb596, with the fill fix of 21d9c2e pulled in before its final stage. The flow of this commit
-is that of 21d9c2e except for the fill script (see below). It rebuilt every stage to the routed, filled and sealed GDS and ran the full
-`signoff run signoff/newburgh.toml` and the own checks. Bench figures come from the `signoff`
-bench check.
+which is still the RTL of this commit. Run r011 is `make signoff` from a clean checkout of
+463bb2d: it rebuilt every stage to the routed, filled and sealed GDS and ran `signoff run
+signoff/newburgh.toml` and the own checks; its decks had not finished when this landed. The DRC
+and LVS figures come from run r010 (57c1b28, whose flow differs from r011's only in the repair
+stage), whose decks were run alone on its GDS. The flow of this commit is that of r011 with one
+change to the fill script (b2e5c92, the Activ bars of the DRC markers). Bench figures come from
+the `signoff` bench check.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | throughput | 1 sample per 2 cycles | 2.00 cycles per sample | bench `+test=full_load` | met |
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV, every mode | 10 ns | +0.606 ns setup slack | r008 | met |
-| hold, slow and fast corners, every mode | 0 ns | -0.093 ns at one macro data pin (slow, func); +0.006 ns elsewhere | r008 | open |
-| input, output and SPI port budgets, 8 pF on outputs | 4.5/1.0, 4.0/0, 20/22 ns | no port path among the misses | r008 | met |
-| clock insertion from the pad | 3.5 ns | 3.19 ns slow in func and bist, 3.53 ns slow in shift | r008, own check | open |
-| clock skew over all sinks | 0.6 ns | 0.93 ns slow in func and bist (the south `bist_fail` leaf at 2.26 ns), 1.27 ns slow in shift, 0.49 ns fast | r008, own check | open |
-| clock-pin slew at typical | 150 ps | 285 ps on 3 `bist_fail` pins | r008 | open |
-| slew, capacitance and fanout | Liberty and SDC limits | 38 slew pins (scan enable tree, 4.05 ns), 5 pins over 300 fF | r008 | open |
-| flops behind a clock gate | 92% | 97.5% | r008, own check | met |
-| macro enables only in access cycles | every cycle | assertions hold in every bench and gate-level run | r008 | met |
-| static IR drop at full load | 1.6% | 0.16% VDD, 0.13% VSS at 40.5 mW (15.3 mW of it in the output pads) | r008 | met |
-| idle and quarter-rate standard-cell power, typical corner | 15% and 40% of full load | 9.0% and 37.7% (2.07 and 8.70 of 23.07 mW) | r008, own check | met |
-| core utilization (cells and macros over the core) | 52% | 51.5% of a 2,740 um core (3.86 of 7.50 mm²) in a 3,460 um die | r008, own check | met |
-| router violations, antennas | 0 | 0, 0 | r008 | met |
-| four scan chains, balanced | within one flop | 956, 955, 955 and 955 flops, flushed in simulation | r008, own check | met |
-| BIST of all twelve macros in parallel on the final netlist | every macro passes | passes in every gate-level run | r008 | met |
-| equivalence, crossings, structure, coverage, mutants | pass | pass (coverage 100%, mutants 29/30 and 18/20 in r008; 19/20 with the bench of this commit) | r008 | met |
-| quiet low output while the east outputs switch | 0.8 V | 0.475 V at the fast corner (16 mA cells) | r008, own check | met |
-| DRC and LVS of the sealed GDS | no marker | LVS passes; DRC found 829 items of the recommended rule `Pad.fR` at the bond pads and 585 filler width and space items from the fill script (removed by 980cb53, not yet re-run); two deck tables had not finished when this landed | r008 | open |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV, every mode | 10 ns | +0.291 ns setup slack | r011 | met |
+| hold, slow, typical and fast corners, every mode | 0 ns | +0.052 ns (func fast), +0.115 ns typical, +0.219 ns slow | r011 | met |
+| input, output and SPI port budgets, 8 pF on outputs | 4.5/1.0, 4.0/0, 20/22 ns | met within the slack check | r011 | met |
+| clock insertion from the pad | 3.5 ns | 3.12 ns slow in func and bist, 3.39 ns slow in shift | r011, own check | met |
+| clock skew over all sinks | 0.6 ns | 0.51 ns slow in func and bist; 0.78 ns slow in shift (0.47 typical, 0.30 fast) | r011, own check | open |
+| clock-pin slew at typical | 150 ps | 210 ps at one register pin of the south band | r011 | open |
+| slew, capacitance and fanout | Liberty and SDC limits | one pin: an SRAM's `A_DOUT[5]` drives 66.8 fF against 64 fF | r011 | open |
+| flops behind a clock gate | 92% | 97.5% | r011, own check | met |
+| macro enables only in access cycles | every cycle | assertions hold in every bench and gate-level run | r011 | met |
+| static IR drop at full load | 1.6% | 0.16% VDD, 0.13% VSS at 40.8 mW (pads included) | r011 | met |
+| idle and quarter-rate standard-cell power, typical corner | 15% and 40% of full load | 8.1% and 37.2% (1.90 and 8.67 of 23.31 mW) | r011, own check | met |
+| core utilization (cells and macros over the core) | 52% | 51.6% of a 2,740 um core in a 3,460 um die | r011, own check | met |
+| router violations, antennas | 0 | 0, 0 | r011 | met |
+| four scan chains, balanced | within one flop | 956, 955, 955 and 955 flops, flushed in simulation | r011, own check | met |
+| BIST of all twelve macros in parallel on the final netlist | every macro passes | passes in every gate-level run | r011 | met |
+| equivalence, crossings, structure, coverage, mutants | pass | pass | r011 | met |
+| quiet low output while the east outputs switch | 0.8 V | 0.475 V at the fast corner (16 mA cells) | r011, own check | met |
+| DRC and LVS of the sealed GDS | no marker | r010 decks: LVS passes (24 of 24); DRC fails on 5 `AFil.a1` and 1 `AFil.b` markers in the Activ fill bars (removed by b2e5c92, checked with a KLayout script of those two rules, not yet by the decks); every other table clean, and the 829 `Pad.fR` markers at the kit's bond pads noted and not counted by the command | r010 | open |
 
 Logic is about 35,000 cells (34,958 without ABC's buffers, run r001) against a planned 31,000,
 which `signoff/newburgh.limits.toml` allows up to twice.
@@ -51,24 +53,27 @@ which `signoff/newburgh.limits.toml` allows up to twice.
 Closed: the specification (`doc/specification.rst`, `doc/interface.rst`), the review table
 (`doc/design_review.rst`), the full RTL, the testbench with its reference model (eleven runs,
 passing on the RTL and on both netlists), the constraints of the three modes, and the flow from
-synthesis to a routed, filled and sealed GDS with its own clock trunk, four scan chains and a
-repair stage on the routed database. `make signoff` has run end to end from a clean checkout
-(run r008).
+synthesis to a routed, filled and sealed GDS with its own clock trunk, four scan chains, a scan
+enable tree and a two-round repair stage on the routed database. `make signoff` has rebuilt every
+stage from a clean checkout and run the sign-off and the own checks (runs r008 to r011); the
+decks ran to their verdict on the GDS of run r010, run alone after its sign-off process had
+been stopped in them. Timing is met at every mode and corner (r011).
 
-Open, each listed with its figure in `signoff/pending` (run r008): one hold miss at a macro data
-pin, the electrical limits (the top of the scan enable tree and five capacitance pins), clock-pin
-slew and skew on the south band's `bist_fail` leaf, clock insertion and skew in shift mode, DRC,
-and the figures record. The routing check's `top_layer` item is open as a fault of the command,
-which counts the bond pads of the ports as routing; `scripts/check_signal_layers.py` stands in for
-it. The design is not signed off.
+Open, each listed with its figure in `signoff/pending` (run r011, DRC from run r010): one SRAM
+output over its load limit, one register clock pin over the clock slew limit, the shift-mode
+clock skew at the slow corner (own check), DRC (6 markers in the Activ fill, which b2e5c92
+addresses but which the decks have not yet checked), and the figures record. The routing check's
+`top_layer` item is open as a fault of the command, which counts the bond pads of the ports as
+routing; `scripts/check_signal_layers.py` stands in for it (tried again on signoff 1.6d). The
+design is not signed off.
 
-Since run r008, this commit changes the fill script (980cb53: filler width and space, checked
-with the kit's filler rules on the r008 GDS but not yet by the sign-off decks), the bench (the
-FIFO depth step that kills mutant 106; bench and gate-level runs pass on the r008 netlists), and
-the scan-chain trace of `scripts/check_floorplan.py`, which stopped at the repair stage's delay
-cells in the `make signoff` run of r008 and passes on the same database now. A spread repair that
-also takes the tree builder's repeaters and the driver's place into account is the next change
-of the flow (see `runs/r008_repair_stage.rst`); it is not in this commit.
+Since run r008 the flow balances the branches inside each leaf clock tree and caps the
+balancing target at 3.2 ns, builds the scan enable as a tree of halves, runs a second repair
+round that upsizes drivers, delays SRAM inputs short of hold and routes only what it changed,
+and fills the rows with wider filler cells (runs r010 and r011). Run r009 repeated r008 with
+the fill of 980cb53, whose filler items are gone; its sign-off process, and that of r010, was
+stopped in the decks by a kill command that matched both command lines, and r010's decks were
+run again alone (`runs/r009_refilled_repeat.rst`).
 
 ## Using the repository
 
@@ -79,16 +84,17 @@ The test command, which CI runs, is
 It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants`, the model
 tests in `tests/` (pytest, with the switching simulation in ngspice), the flow through detailed
 placement, the floorplan check `scripts/check_floorplan.py` (and its failure on a bad case), and
-the early sign-off of the placed database. It took 9 min 5 s at 4 threads in a clean clone of commit e710e56.
+the early sign-off of the placed database. It took 7 min 33 s at 4 threads in a clean clone of commit 57c1b28.
 
 `make` builds the chip to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching, the clock trunk and tree, global and
-detailed routing, the repair stage (`eco`), and the final stage with metal, Activ and GatPoly
+detailed routing, the repair stage (`eco`, two rounds), and the final stage with metal, Activ and GatPoly
 fill and the seal ring. `make signoff` then runs the full sign-off and the project's own checks
 (`make own-checks`) and fails if either fails. Each stage keeps its database in
 `build/newburgh/` and runs again only when the content of its inputs changes. From a clean
-checkout at 8 threads the stages took about 50 min; the sign-off took 20 min without its decks,
-LVS 40 min, and DRC over 95 min.
+checkout at 8 threads the stages took about 55 min (run r011, the repair stage 26 min of it);
+the sign-off took 15 min without its decks, and the decks 75 min (run r010: LVS 29 min, DRC
+74 min, run side by side).
 
 The project needs these tools, all installed on the team's machines: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS signs the chip off), OpenROAD-flow-scripts with
