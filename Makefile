@@ -237,7 +237,7 @@ ci: ci-flow
 signoff: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/newburgh.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
 	exit $$status
 
 -include scripts/checks.mk

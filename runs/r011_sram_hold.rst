@@ -25,8 +25,10 @@ upsized 6 drivers, put 164 delay cells on SRAM inputs, and routed 400 nets again
 Sign-off
 --------
 
-``signoff run signoff/newburgh.toml -j 8``; LVS passed (24 of 24, 1,761 s), and the DRC tables
-were still running when this was written:
+``signoff run signoff/newburgh.toml -j 8`` ran every check to its end: ``SIGNOFF FAIL``, 24
+checks passed. ``slack`` failed only on the stale pending row of r008, since every slack item
+was met; ``routing``, ``drc``, ``clocks``, ``electrical`` and ``record`` were open on the
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,8 @@ were still running when this was written:
      - gatesim 22 of 22
    * - antenna, placement, macros, grid, parasitics, power, ir, corners
      - pass
-     - 40.8 mW at full load (sum of ``power/instances.tsv``); drop 0.16% on VDD and 0.13% on VSS
+     - 40.76 mW at full load (clock tree 10.89, registers 7.27, logic 4.96, macros 2.40, output pads
+       15.25); drop 0.16% on VDD and 0.13% on VSS
    * - constrained, sdc, exceptions
      - pass
      -
@@ -57,8 +60,19 @@ were still running when this was written:
      - fail
      - ``top_layer``, the 47 port nets on their bond pads (a fault of the command, tried again on
        signoff 1.6d)
+   * - lvs
+     - pass
+     - 24 of 24 items, 1,761 s
+   * - drc
+     - fail (3 of 5 items passed), 4,378 s
+     - the same 5 ``AFil.a1`` and 1 ``AFil.b`` markers in the Activ fill bars as in r010, at the
+       same places; the 829 ``Pad.fR`` markers at the bond pads noted and not counted; every
+       other table clean
 
-Own checks (``make -k own-checks`` on the same build, with the parasitics of the sign-off run):
+Own checks, with the parasitics of the sign-off run: ``make signoff`` ran them after the command
+up to the clock-tree check, whose failure stopped it; ``make -k own-checks`` on the same build
+ran them all, with the same results where both ran. ``make signoff`` now calls them with
+``-k``.
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +101,5 @@ Open after this run
 - One register clock pin of the south band at 210 ps at typical.
 - Shift-mode skew at slow: the registers behind the ``in_clk`` and ``spi_sck`` muxes arrive up to
   3.387 ns, against 3.118 ns for the rest. The mux rounds of the balancing have no step-down.
-- DRC of this GDS: see the last section, or run r010's decks, which found the 6 Activ fill
-  markers that b2e5c92 removes (``runs/r010_second_round.rst``).
+- DRC: the 6 Activ fill markers, which b2e5c92 removes (checked with a KLayout script of the two
+  rules on the r010 GDS refilled, not with the decks).

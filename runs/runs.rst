@@ -140,11 +140,11 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - insertion 3.34 ns, skew 0.60 ns (slow func, extracted); one electrical and one clock-pin miss
    * - :doc:`r011_sram_hold`
      - 2026-12-25
-     - ``make signoff`` from a clean checkout (463bb2d), decks not finished
+     - ``make signoff`` from a clean checkout (463bb2d), every check to its end
      - +0.291
      - 0
      - +0.052
      - 0
-     - not finished
+     - ``AFil.a1`` 5, ``AFil.b`` 1 (fill bars); LVS passes
      -
      - insertion 3.12 ns, skew 0.51 ns (slow func); shift skew 0.78 ns; one electrical and one clock-pin miss

@@ -17,11 +17,9 @@ macro rows with their pins facing the north and south bands, and the logic in th
 Figures name the run that made them (records in `runs/`). The RTL is that of commit 8b8f1e8,
 which is still the RTL of this commit. Run r011 is `make signoff` from a clean checkout of
 463bb2d: it rebuilt every stage to the routed, filled and sealed GDS and ran `signoff run
-signoff/newburgh.toml` and the own checks; its decks had not finished when this landed. The DRC
-and LVS figures come from run r010 (57c1b28, whose flow differs from r011's only in the repair
-stage), whose decks were run alone on its GDS. The flow of this commit is that of r011 with one
-change to the fill script (b2e5c92, the Activ bars of the DRC markers). Bench figures come from
-the `signoff` bench check.
+signoff/newburgh.toml` to its end (decks included) and the own checks. The flow of this commit
+is that of r011 with one change to the fill script (b2e5c92, the Activ bars of the DRC
+markers), which no run has used yet. Bench figures come from the `signoff` bench check.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -35,7 +33,7 @@ the `signoff` bench check.
 | slew, capacitance and fanout | Liberty and SDC limits | one pin: an SRAM's `A_DOUT[5]` drives 66.8 fF against 64 fF | r011 | open |
 | flops behind a clock gate | 92% | 97.5% | r011, own check | met |
 | macro enables only in access cycles | every cycle | assertions hold in every bench and gate-level run | r011 | met |
-| static IR drop at full load | 1.6% | 0.16% VDD, 0.13% VSS at 40.8 mW (pads included) | r011 | met |
+| static IR drop at full load | 1.6% | 0.16% VDD, 0.13% VSS at 40.76 mW (15.25 mW of it in the output pads) | r011 | met |
 | idle and quarter-rate standard-cell power, typical corner | 15% and 40% of full load | 8.1% and 37.2% (1.90 and 8.67 of 23.31 mW) | r011, own check | met |
 | core utilization (cells and macros over the core) | 52% | 51.6% of a 2,740 um core in a 3,460 um die | r011, own check | met |
 | router violations, antennas | 0 | 0, 0 | r011 | met |
@@ -43,7 +41,7 @@ the `signoff` bench check.
 | BIST of all twelve macros in parallel on the final netlist | every macro passes | passes in every gate-level run | r011 | met |
 | equivalence, crossings, structure, coverage, mutants | pass | pass | r011 | met |
 | quiet low output while the east outputs switch | 0.8 V | 0.475 V at the fast corner (16 mA cells) | r011, own check | met |
-| DRC and LVS of the sealed GDS | no marker | r010 decks: LVS passes (24 of 24); DRC fails on 5 `AFil.a1` and 1 `AFil.b` markers in the Activ fill bars (removed by b2e5c92, checked with a KLayout script of those two rules, not yet by the decks); every other table clean, and the 829 `Pad.fR` markers at the kit's bond pads noted and not counted by the command | r010 | open |
+| DRC and LVS of the sealed GDS | no marker | LVS passes (24 of 24); DRC fails on 5 `AFil.a1` and 1 `AFil.b` markers in the Activ fill bars (removed by b2e5c92, checked with a KLayout script of those two rules on the r010 GDS, not yet by the decks); every other table clean, and the 829 `Pad.fR` markers at the kit's bond pads noted and not counted by the command | r011 (same in r010) | open |
 
 Logic is about 35,000 cells (34,958 without ABC's buffers, run r001) against a planned 31,000,
 which `signoff/newburgh.limits.toml` allows up to twice.
@@ -55,11 +53,11 @@ Closed: the specification (`doc/specification.rst`, `doc/interface.rst`), the re
 passing on the RTL and on both netlists), the constraints of the three modes, and the flow from
 synthesis to a routed, filled and sealed GDS with its own clock trunk, four scan chains, a scan
 enable tree and a two-round repair stage on the routed database. `make signoff` has rebuilt every
-stage from a clean checkout and run the sign-off and the own checks (runs r008 to r011); the
-decks ran to their verdict on the GDS of run r010, run alone after its sign-off process had
-been stopped in them. Timing is met at every mode and corner (r011).
+stage from a clean checkout and run the sign-off and the own checks (runs r008 to r011); in run
+r011 every check of the command ran to its end, decks included. Timing is met at every mode and
+corner (r011).
 
-Open, each listed with its figure in `signoff/pending` (run r011, DRC from run r010): one SRAM
+Open, each listed with its figure in `signoff/pending` (run r011): one SRAM
 output over its load limit, one register clock pin over the clock slew limit, the shift-mode
 clock skew at the slow corner (own check), DRC (6 markers in the Activ fill, which b2e5c92
 addresses but which the decks have not yet checked), and the figures record. The routing check's
@@ -84,7 +82,7 @@ The test command, which CI runs, is
 It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants`, the model
 tests in `tests/` (pytest, with the switching simulation in ngspice), the flow through detailed
 placement, the floorplan check `scripts/check_floorplan.py` (and its failure on a bad case), and
-the early sign-off of the placed database. It took 7 min 33 s at 4 threads in a clean clone of commit 57c1b28.
+the early sign-off of the placed database. It took 7 min 43 s at 4 threads in a clean clone of commit 3fe4bee.
 
 `make` builds the chip to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching, the clock trunk and tree, global and
@@ -93,8 +91,8 @@ fill and the seal ring. `make signoff` then runs the full sign-off and the proje
 (`make own-checks`) and fails if either fails. Each stage keeps its database in
 `build/newburgh/` and runs again only when the content of its inputs changes. From a clean
 checkout at 8 threads the stages took about 55 min (run r011, the repair stage 26 min of it);
-the sign-off took 15 min without its decks, and the decks 75 min (run r010: LVS 29 min, DRC
-74 min, run side by side).
+the sign-off took 15 min without its decks, and the decks 75 min (run r011: LVS 29 min, DRC
+73 min, side by side).
 
 The project needs these tools, all installed on the team's machines: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS signs the chip off), OpenROAD-flow-scripts with
