@@ -82,7 +82,7 @@ The test command, which CI runs, is
 It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants`, the model
 tests in `tests/` (pytest, with the switching simulation in ngspice), the flow through detailed
 placement, the floorplan check `scripts/check_floorplan.py` (and its failure on a bad case), and
-the early sign-off of the placed database. It took 7 min 43 s at 4 threads in a clean clone of commit 3fe4bee.
+the early sign-off of the placed database. It took 7 min 55 s at 4 threads in a clean clone of commit 4d60652.
 
 `make` builds the chip to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching, the clock trunk and tree, global and
