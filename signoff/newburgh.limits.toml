@@ -141,3 +141,8 @@ density = true
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 2.0
+
+# outline from 52% core utilization, fixed at RTL freeze: a 3,460 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 11971600
