@@ -1,6 +1,8 @@
 # Own simulation checks
 
-SIM_CHECKS := reset-xcheck scan-flush power-ratios sso-quiet-low
+SIM_CHECKS := reset-xcheck scan-flush bist-final power-ratios sso-quiet-low
+BIST_BUILD ?= build/newburgh
+BIST_WORK ?= build/simchecks/bist
 
 .PHONY: $(SIM_CHECKS)
 
@@ -11,6 +13,12 @@ reset-xcheck:
 # shift through every stitched chain
 scan-flush:
 	python3 scripts/scan_flush.py
+
+# March C- of all twelve macros over SPI, then again with one data bit of B2.1 stuck, which must
+# fail on that macro alone
+bist-final:
+	python3 scripts/bist_final.py --build $(BIST_BUILD) --work $(BIST_WORK)
+	python3 scripts/bist_final.py --build $(BIST_BUILD) --work $(BIST_WORK) --stuck 2.1:37
 
 # idle and quarter rate against full load
 power-ratios:
