@@ -241,6 +241,7 @@ signoff: $(BUILD)/final.gds
 	exit $$status
 
 -include scripts/checks.mk
+-include flow/views.mk
 
 # layout picture of the latest routed stage
 $(BUILD)/layout.png: $(BUILD)/grt.odb $(SCRIPTS)/layout_picture.tcl
