@@ -28,7 +28,7 @@ VIEW_READS := $(VIEWS_WORK)/read_layout.log $(VIEWS_WORK)/read_supply_netlist.lo
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/read_model_$(corner).log $(VIEWS_WORK)/read_spef_$(corner).log) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/read_sdc_$(mode).log)
 
-.PHONY: views
+.PHONY: views pad-table
 views: $(VIEW_FILES) $(VIEW_READS)
 	@echo "views: built in $(VIEWS) and read back"
 
@@ -117,3 +117,11 @@ $(VIEWS_WORK)/read_supply_netlist.log: $(VIEW_NETLIST_SUPPLY) $(SCRIPTS)/views_r
 
 $(VIEWS_WORK)/read_sdc_%.log: $(VIEWS)/sdc/newburgh_chip_%.sdc $(VIEW_NETLIST) $(SCRIPTS)/views_read.tcl
 	$(call read_view,READ_LIBS="$(VIEW_LIBS_slow)" READ_NETLIST=$(VIEW_NETLIST) READ_SDC=$<)
+
+# Write the pad table into the integration notes after checking the order against the pad-ring
+# script. Name the run that built the database, for example RUN=r011.
+pad-table:
+	@test -n "$(RUN)" || { echo "pad-table: name the run that built $(BUILD)/final.odb, for example RUN=r011"; exit 1; }
+	@mkdir -p $(VIEWS)
+	openroad -python -threads $(VIEW_THREADS) -exit scripts/pad_table.py --database $(BUILD)/final.odb \
+	  --doc doc/integration.rst --csv $(VIEWS)/newburgh_chip_pads.csv --run $(RUN)
