@@ -189,6 +189,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
 	$(ECO_ENV) ECO_SPEF_DIR=$(ECO_WORK)/second ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_shift_fast2.txt ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
+	  ECO_MACRO_LOAD=$(ECO_MACRO_LOAD) \
 	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/eco.odb ECO_OUTPUT=$(ECO_WORK)/eco2.odb \
 	  ECO_LOG=$(ECO_WORK)/second.log $(ECO_OPENROAD) $(SCRIPTS)/eco_second.tcl >$(ECO_WORK)/second.log 2>&1; \
 	status=$$?; grep -E '^(eco2?:|worst)' $(ECO_WORK)/second.log; \

@@ -431,30 +431,41 @@ for {set round 1} {$round <= 6} {incr round} {
 spread_report "balanced registers"
 
 # In shift mode the in_clk and spi_sck roots select clk, which reaches their muxes from an early
-# tap of the trunk. Delay each mux's clk input so that its registers arrive with the core's. The
-# functional input of the mux is left alone.
+# tap of the trunk. Delay each mux's clk input so that its registers arrive 0.12 ns ahead of the
+# core's latest, and step a delay cell down where they end up later. Their own trees are not
+# balanced to clk, so they spread over about 0.3 ns and land between the macros and the core's
+# registers. In run r011 the muxed registers ended 0.27 ns after the core's, without a step down.
+# The functional input of the mux is left alone.
+set shift_lead 0.12
 set_case_analysis 1 [get_ports test_mode]
 set ::clock_offset_mode shift
 for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
   set moved 0
+  set mux_cells {}
   foreach entry $muxes {
     lassign $entry mux pins lead offset
     set arrival [latest_arrival $pins]
     if {$arrival == ""} {
       error "no clk arrival behind [$mux getName] in shift mode"
     }
-    set cell [delay_cell [expr {$target - $arrival - $offset}]]
-    if {$cell == ""} {
+    set cell [delay_cell [expr {$target - $shift_lead - $arrival - $offset}]]
+    if {$cell == "" || [dict exists $::delay_skip [branch_key $pins]]} {
       continue
     }
-    delay_pin [$mux findITerm A1] $cell
+    lappend mux_cells [list [delay_pin [$mux findITerm A1] $cell] $pins $shift_lead]
     incr moved
   }
-  puts [format "shift round %d: %d clock muxes delayed" $round $moved]
+  set trimmed [trim_delays $mux_cells $target]
+  puts [format "shift round %d: %d clock muxes delayed, %d steps shorter" $round $moved $trimmed]
   if {$moved == 0} {
     break
   }
+}
+foreach entry $muxes {
+  lassign $entry mux pins lead offset
+  puts [format "shift: registers behind %s at %.3f ns, target %.3f" [$mux getName] [latest_arrival $pins] \
+    [expr {$target - $shift_lead}]]
 }
 set_case_analysis 0 [get_ports test_mode]
 set ::clock_offset_mode func

@@ -181,6 +181,15 @@ foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Give the in_clk and spi_sck root muxes the stronger cell. The sg13g2_mux2_1 of the RTL put
+# 0.27 ns of slew on its output and took 0.53 ns with the root buffer behind it, which made
+# their registers the latest in shift (run r011).
+foreach inst [$block getInsts] {
+  if {[string match *_mux.u_cell [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
+  }
+}
+
 # Leaf trees: the taps, every leaf clock gate and both clock root muxes. Nets not listed here
 # keep the trunk as it was built.
 set leaf_nets {}

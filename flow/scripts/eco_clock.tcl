@@ -39,6 +39,35 @@ foreach {mode value} {func 0 shift 1} {
   set_case_analysis $value [get_ports test_mode]
   dict set routed_arrivals $mode [clock_pin_arrivals]
 }
+# Give each register or macro clock pin whose routed slew is over 0.17 ns at the slow corner a
+# buffer of its own beside it, driven from the same net. In run r011 one capture register lay in
+# the alley beside its SRAM, 370 um from the rest of its leaf, and its clock wire detoured to
+# 1,160 um: 0.26 ns of slew at the slow corner and 0.21 at the typical one, against 0.15.
+set slew_split 0.17
+set split_count 0
+foreach name [lsort -unique [concat [dict keys [dict get $routed_arrivals func]] \
+    [dict keys [dict get $routed_arrivals shift]]]] {
+  set slew [get_property [get_pins $name] slew_max]
+  if {$slew <= $slew_split} {
+    continue
+  }
+  set iterm [$block findITerm $name]
+  set input [$iterm getNet]
+  set buffer_name "clock_slew_[incr split_count]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+  set output [odb::dbNet_create $block ${buffer_name}_clk]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  set box [[$iterm getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock slew split: %s at %.3f ns on %s" $name $slew $buffer_name]
+}
+puts "clock slew split: $split_count pins"
+
 estimate_parasitics -placement
 set ::clock_pin_offsets [dict create]
 foreach {mode value} {func 0 shift 1} {

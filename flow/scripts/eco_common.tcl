@@ -279,3 +279,145 @@ proc eco_route_and_write {drc_report unrouted label} {
     error "$label: unrouted nets left"
   }
 }
+
+# Buffer each SRAM output whose load, on the extracted wires, is over the given share of the
+# SRAM's 0.064 pF limit: a buffer beside the pin takes the long wire. In run r011 A_DOUT[5] of one
+# south macro drove a repair buffer 190 um away through a detour, 0.067 pF at the slow corner.
+proc eco_macro_outputs {limit prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      sta::with_output_to_variable text [list report_net -digits 4 [get_full_name [get_nets -of_objects \
+        [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]]]
+      if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "eco: no capacitance for [$net getName]"
+      }
+      set load [expr {$high eq "" ? $low : $high}]
+      if {$load <= $limit} {
+        continue
+      }
+      # place the buffer clear of the halo, on the side that the pin faces
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+      if {[$pin yMax] >= [$macro yMax]} {
+        set y [expr {[$macro yMax] / double($dbu) + 8.0}]
+      } else {
+        set y [expr {[$macro yMin] / double($dbu) - 12.0}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects \
+        [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]] -location [list $x $y] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
+      puts [format "eco: %s/%s drives %.4f pF, buffered at (%.1f, %.1f)" [$inst getName] \
+        [[$iterm getMTerm] getName] $load $x $y]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Step down the delay cells ahead of each clock root mux's clk input while that lowers the skew
+# of every clk sink in shift, on the extracted arrivals. The muxed registers are those that clk
+# reaches only in shift; the tree step aims them 0.12 ns ahead of the core's latest register on
+# the placement estimate, which missed by 0.19 ns in run r011.
+proc eco_shift_sinks {} {
+  set sinks [dict create]
+  foreach {mode value} {func 0 shift 1} {
+    set_case_analysis $value [get_ports test_mode]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {([$master isBlock] && [string match A_*CLK $pin])
+            || ([regexp {^sg13g2_(sdf|df|dl)} [$master getName]] && $pin in {CLK GATE GATE_N})} {
+          set name "[$inst getName]/$pin"
+          set sta_pin [get_pins $name]
+          if {[lsearch -exact [lmap clock [get_property $sta_pin clocks] {get_name $clock}] clk] >= 0} {
+            dict set sinks $name $mode [get_property $sta_pin arrival_max_rise]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+proc eco_shift_skew {} {
+  set sinks [eco_shift_sinks]
+  set muxed_late {}
+  set others {}
+  dict for {name modes} $sinks {
+    if {![dict exists $modes shift]} {
+      continue
+    }
+    set arrival [dict get $modes shift]
+    if {[dict exists $modes func]} {
+      lappend others $arrival
+    } else {
+      lappend muxed_late $arrival
+    }
+  }
+  set all [concat $muxed_late $others]
+  return [list [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+    [tcl::mathfunc::max {*}$muxed_late] [tcl::mathfunc::max {*}$others]]
+}
+proc eco_shift_trim {} {
+  set block [ord::get_db_block]
+  set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  lassign [eco_shift_skew] skew muxed core
+  puts [format "eco: shift skew %.3f ns, muxed registers by %.3f, core by %.3f" $skew $muxed $core]
+  set steps 0
+  while {$muxed > $core} {
+    # the longest delay cell of the chains ahead of the muxes
+    set chosen {}
+    foreach inst [$block getInsts] {
+      if {![string match *_mux.u_cell [$inst getName]]} {
+        continue
+      }
+      set driver [eco_net_driver [[$inst findITerm A1] getNet]]
+      while {$driver ne "" && [string match clock_delay_* [$driver getName]]} {
+        set master [[$driver getMaster] getName]
+        if {[dict exists $shorter $master] && ($chosen eq "" || [lsearch [dict keys $shorter] $master] <
+            [lsearch [dict keys $shorter] [[$chosen getMaster] getName]])} {
+          set chosen $driver
+        }
+        set driver [eco_net_driver [[$driver findITerm A] getNet]]
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    set before [[$chosen getMaster] getName]
+    $chosen swapMaster [[ord::get_db] findMaster [dict get $shorter $before]]
+    lassign [eco_shift_skew] new_skew new_muxed new_core
+    if {$new_skew >= $skew} {
+      $chosen swapMaster [[ord::get_db] findMaster $before]
+      break
+    }
+    lassign [list $new_skew $new_muxed $new_core] skew muxed core
+    incr steps
+    puts [format "eco: %s from %s, shift skew %.3f ns, muxed registers by %.3f" [$chosen getName] $before \
+      $skew $muxed]
+  }
+  unset_case_analysis [get_ports test_mode]
+  return $steps
+}
+proc eco_net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

@@ -16,8 +16,11 @@ report_worst_slack -min -digits 3
 remove_fillers
 global_route -start_incremental
 
-# Upsize the drivers of pins over a slew or capacitance limit, delay the SRAM inputs short of
+# Bring the muxed registers' shift clock forward, buffer the SRAM outputs over their load margin,
+# upsize the drivers of pins over a slew or capacitance limit, delay the SRAM inputs short of
 # their hold margin, then repair hold at both corners with the setup margin kept.
+puts "eco2: [eco_shift_trim] shift delay cells shorter"
+puts "eco2: [eco_macro_outputs $::env(ECO_MACRO_LOAD) eco2_output] SRAM outputs buffered"
 puts "eco2: [eco_upsize] drivers upsized"
 # SRAM inputs short of the hold margin get a delay cell first, on the extracted timing
 puts "eco2: [eco_macro_hold $::env(ECO_MACRO_HOLD_MARGIN) eco2_macro_hold] SRAM input delay cells"
