@@ -234,10 +234,12 @@ ci: ci-flow
 	signoff run signoff/newburgh.toml --early $(BUILD)/place.odb
 
 # Rebuild every stage to the GDS, then run the whole sign-off and the project's own checks. Run
-# it from a clean checkout: the stage hashes only rebuild what changed.
+# it from a clean checkout: the stage hashes only rebuild what changed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/newburgh.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/newburgh.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k --no-print-directory own-checks || status=1; \
 	exit $$status
 
