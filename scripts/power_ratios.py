@@ -19,6 +19,7 @@ ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CORNER = "typ_1p20V_25C"
 MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+MACRO_COUNT = 12
 LIBERTY = [KIT / f"sg13g2_stdcell/lib/sg13g2_stdcell_{CORNER}.lib",
            KIT / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
            KIT / f"sg13g2_sram/lib/{MACRO}_{CORNER}.lib"]
@@ -61,7 +62,8 @@ read_vcd -scope power_ratios_top/bench/dut {vcd}
 report_activity_annotation
 set standard_cells [get_cells -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_IOPad* && ref_name !~ sg13g2_Filler* && ref_name !~ sg13g2_Corner" *]
 puts "POWER standard_cells [llength $standard_cells]"
-report_power
+puts "POWER macros [llength [get_cells -filter "ref_name == {macro}" *]]"
+report_power -digits 6
 report_power -instances $standard_cells -digits 9 > {instances}
 """
 
@@ -91,8 +93,8 @@ def choose_netlist(options, work):
         netlist = Path(options.netlist)
         spef = Path(options.spef) if options.spef else None
     else:
-        build = ROOT / "build" / "newburgh"
-        signoff = ROOT / "build" / "signoff" / "newburgh"
+        build = Path(options.build)
+        signoff = Path(options.signoff)
         netlists = [build / "final.v"] + sorted(signoff.glob("**/final*.v"))
         extracted = sorted(signoff.glob(f"**/*{CORNER}*.spef"))
         final = next((path for path in netlists if path.is_file()), None)
@@ -194,6 +196,110 @@ def simulate(binary, test, figure, run_dir, from_ns=None):
     return window
 
 
+def macro_energy_table(liberty):
+    # Every internal power group of the macro has scalar energies in pJ, by pin and condition.
+    table = {}
+    pin = None
+    text = Path(liberty).read_text()
+    for match in re.finditer(r"\bpin\s*\(\s*([\w\[\]:]+)\s*\)|internal_power\s*\(\s*\)\s*\{(.*?)\n\s*\}\s*\n\s*\}",
+                             text, re.S):
+        if match.group(1):
+            pin = match.group(1).split("[")[0]
+            continue
+        body = match.group(2)
+        when = re.search(r'when\s*:\s*"([^"]*)"', body)
+        rise = re.search(r'rise_power\("scalar"\)\s*\{\s*values\s*\(\s*([-\d.eE]+)\s*\)', body)
+        fall = re.search(r'fall_power\("scalar"\)\s*\{\s*values\s*\(\s*([-\d.eE]+)\s*\)', body)
+        if pin is None or rise is None or fall is None:
+            raise CheckError(f"cannot read an internal power group of {pin} in {liberty}")
+        condition = None
+        if when:
+            condition = when.group(1).replace("!", " not ").replace("&", " and ").replace("|", " or ")
+        table.setdefault(pin, []).append((condition, float(rise.group(1)), float(fall.group(1))))
+    leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([\d.]+)", text, re.M)
+    if "A_CLK" not in table or "A_BIST_CLK" not in table or leakage is None:
+        raise CheckError(f"no clock pin energies or leakage of the macro in {liberty}")
+    return table, float(leakage.group(1)) * 1e-6
+
+
+def macro_access_power(vcd, liberty, from_ns=None, to_ns=None):
+    # The timer weighs each conditional energy by the static probability of its condition, as if
+    # it were independent of the clock. A gated macro clock rises only with an access, so that
+    # would count a small fraction of the reads and writes. Count every edge at the macro pins
+    # instead, with the values that the pins held before it.
+    table, leakage_mw = macro_energy_table(liberty)
+    signals = {}
+    macros = 0
+    with open(vcd) as dump:
+        scope = []
+        for line in dump:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "$scope":
+                scope.append(fields[2])
+                if re.search(r"u_band_\w+\.u_\w+_column\d\.u_macro$", fields[2]):
+                    macros += 1
+            elif fields[0] == "$upscope":
+                scope.pop()
+            elif fields[0] == "$var" and scope and scope[-1].endswith(".u_macro") and fields[4] in table:
+                signals.setdefault(fields[3], []).append((scope[-1], fields[4], int(fields[2])))
+            elif fields[0] == "$enddefinitions":
+                break
+        if macros != MACRO_COUNT:
+            raise CheckError(f"{vcd} holds {macros} macros, expected {MACRO_COUNT}")
+
+        # values by macro and pin, then the edges of each timestamp
+        values = {}
+        energy = 0.0
+        time_ps = None
+        changes = {}
+        first_ps = None
+        from_ps = -1.0 if from_ns is None else from_ns * 1000.0
+        to_ps = float("inf") if to_ns is None else to_ns * 1000.0
+
+        def settle():
+            nonlocal energy
+            counted = time_ps is not None and from_ps < time_ps <= to_ps
+            before = {macro: dict(pins) for macro, pins in values.items()} if counted else None
+            for code, new in changes.items():
+                for macro, pin, width in signals[code]:
+                    bits = new.zfill(width)
+                    old = values.setdefault(macro, {}).get(pin)
+                    values[macro][pin] = bits
+                    if not counted or old is None or len(old) != len(bits):
+                        continue
+                    state = {name: value == "1" for name, value in before[macro].items() if len(value) == 1}
+                    for bit_old, bit_new in zip(old, bits):
+                        if bit_old == bit_new or bit_old not in "01" or bit_new not in "01":
+                            continue
+                        for condition, rise, fall in table[pin]:
+                            if condition is None or eval(condition, {}, state):
+                                energy += rise if bit_new == "1" else fall
+            changes.clear()
+
+        for line in dump:
+            if line[0] == "#":
+                settle()
+                time_ps = int(line[1:])
+                first_ps = time_ps if first_ps is None else first_ps
+            elif line[0] in "01xz":
+                code = line[1:].strip()
+                if code in signals:
+                    changes[code] = line[0]
+            elif line[0] == "b":
+                bits, code = line[1:].split()
+                if code in signals:
+                    changes[code] = bits
+        settle()
+    if energy == 0.0:
+        say(f"note: no macro pin toggled in {vcd}")
+    span_ns = (min(to_ps, time_ps) - max(from_ps, first_ps)) / 1000.0
+    if span_ns <= 0.0:
+        raise CheckError(f"{vcd} holds no time between {from_ns} and {to_ns} ns")
+    return energy / span_ns + leakage_mw * MACRO_COUNT
+
+
 def cut_dump(vcd, to_ns, target):
     # keep the changes up to the end of the window, and close it with its end time
     to_ps = int(round(to_ns * 1000))
@@ -234,6 +340,7 @@ def standard_cell_power(netlist, spef, vcd, work, name, database=None):
         parasitics=parasitics,
         tree=1 if spef or database else 0,
         sdc=ROOT / "flow" / "sdc" / "func.sdc",
+        macro=MACRO,
         vcd=vcd,
         instances=instances))
     tool = "openroad" if database else "sta"
@@ -260,11 +367,28 @@ def standard_cell_power(netlist, spef, vcd, work, name, database=None):
             rows += 1
     if rows != int(count.group(1)) or rows == 0:
         raise CheckError(f"{instances} has {rows} rows for {count.group(1)} standard cells")
-    return total * 1000.0, rows, int(annotated.group(1))
+
+    # take the clock network, macros and pads from the tool's own groups
+    groups = dict(re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)", output, re.M))
+    macros = re.search(r"^POWER macros (\d+)", output, re.M)
+    if len(groups) != 6 or macros is None or int(macros.group(1)) != MACRO_COUNT:
+        raise CheckError(f"no power groups or not {MACRO_COUNT} macros in {work / f'{name}_power.log'}")
+    figures = {group: float(value) * 1000.0 for group, value in groups.items()}
+    figures["cells"] = total * 1000.0
+    return figures, rows, int(annotated.group(1))
+
+
+def describe(figures, cells):
+    return (f"{figures['cells']:.3f} mW in {cells} standard cells, {figures['Clock']:.3f} mW of it in the clock network; "
+            f"macros {figures['macros']:.3f} mW per access ({figures['Macro']:.3f} mW as the timer weighs them), "
+            f"pads {figures['Pad']:.3f} mW")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="standard-cell power of idle, quarter rate and full load")
+    parser = argparse.ArgumentParser(description="standard-cell, macro and pad power of idle, quarter rate and full load")
+    parser.add_argument("--build", default=str(ROOT / "build" / "newburgh"), help="flow results with final.v")
+    parser.add_argument("--signoff", default=str(ROOT / "build" / "signoff" / "newburgh"),
+                        help="sign-off results with the typical parasitics")
     parser.add_argument("--netlist", help="gate-level netlist, in place of the one chosen from the build")
     parser.add_argument("--spef", help="parasitics of that netlist at the typical corner")
     parser.add_argument("--activity", help="folder of LOAD.vcd windows to judge with --netlist, in place of simulating")
@@ -305,8 +429,9 @@ def check(options):
             if not vcd.is_file():
                 raise CheckError(f"{vcd} is missing")
             power[test], cells, pins = standard_cell_power(netlist, spef, vcd, work, test)
+            power[test]["macros"] = macro_access_power(vcd, LIBERTY[2])
             windows[test] = vcd.name
-            say(f"{test}: {power[test]:.3f} mW in {cells} standard cells from {vcd.name}, {pins} pins annotated")
+            say(f"{test}: {describe(power[test], cells)} from {vcd.name}, {pins} pins annotated")
 
     # find each window in the bench, then dump it
     else:
@@ -321,26 +446,36 @@ def check(options):
             cut_dump(run_dir / "activity.vcd", window["to"], vcd)
             (run_dir / "activity.vcd").unlink()
             power[test], cells, pins = standard_cell_power(netlist, spef, vcd, work, test, origin)
+            power[test]["macros"] = macro_access_power(vcd, LIBERTY[2], window["from"], window["to"])
             vcd.unlink()
             windows[test] = f"{window['from']:.0f}-{window['to']:.0f}"
-            say(f"{test}: {power[test]:.3f} mW in {cells} standard cells over {window['from']:.0f} to "
-                f"{window['to']:.0f} ns, {pins} pins annotated")
+            say(f"{test}: {describe(power[test], cells)} over {window['from']:.0f} to {window['to']:.0f} ns, "
+                f"{pins} pins annotated")
 
-    # judge the ratios against full load
-    full = power["full_load"]
+    # judge the standard-cell ratios against full load
+    full = power["full_load"]["cells"]
     if full <= 0.0:
         raise CheckError(f"full-load power is {full} mW")
-    lines = [f"Standard-cell power at {CORNER}, {source}", "",
-             f"{'load':<14}{'window_ns':<16}{'power_mW':>10}{'ratio':>8}{'limit':>8}  result"]
+    lines = [f"Power at {CORNER} in mW, {source}",
+             "The clock share is the clock network's part of the standard-cell power. Macros are counted per access",
+             "from the Liberty's energies. Pads include the board load.",
+             "",
+             f"{'load':<14}{'window_ns':<16}{'cells':>8}{'clock':>8}{'share':>7}{'macros':>8}{'pads':>8}"
+             f"{'ratio':>7}{'limit':>7}  result"]
     failed = False
     for test, _, limit in LOADS:
-        ratio = power[test] / full
+        figures = power[test]
+        ratio = figures["cells"] / full
+        row = (f"{test:<14}{windows[test]:<16}{figures['cells']:>8.3f}{figures['Clock']:>8.3f}"
+               f"{figures['Clock'] / figures['cells']:>7.3f}{figures['macros']:>8.3f}{figures['Pad']:>8.3f}{ratio:>7.3f}")
         if limit is None:
-            lines.append(f"{test:<14}{windows[test]:<16}{power[test]:>10.3f}{ratio:>8.3f}{'':>8}")
+            lines.append(row)
             continue
         result = "pass" if ratio <= limit else "FAIL"
         failed |= result == "FAIL"
-        lines.append(f"{test:<14}{windows[test]:<16}{power[test]:>10.3f}{ratio:>8.3f}{limit:>8.2f}  {result}")
+        lines.append(f"{row}{limit:>7.2f}  {result}")
+    lines += ["", "Macro power as the timer weighs it, by the static probability of each access condition: "
+              + ", ".join(f"{test} {power[test]['Macro']:.3f}" for test, _, _ in LOADS)]
     report = "\n".join(lines) + "\n"
     for line in lines:
         if line:
