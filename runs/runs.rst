@@ -148,3 +148,13 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - ``AFil.a1`` 5, ``AFil.b`` 1 (fill bars); LVS passes
      -
      - insertion 3.12 ns, skew 0.51 ns (slow func); shift skew 0.78 ns; one electrical and one clock-pin miss
+   * - :doc:`r012_final_netlist_bist`
+     - 2026-12-25
+     - BIST and power simulation of the r011 database, no flow stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - BIST passes on all twelve macros, a stuck bit fails B2.1 alone; macros 30.9 mW at full load
