@@ -1660,6 +1660,8 @@ module newburgh_tb;
     check_counters();
     note("ramp start in the first cycle after rst_n in test mode");
 
+    test_mode_release();
+
     chip_reset(100.0);
     #(100.0);
     spi_read(ADDRESS_ID, value);
@@ -1667,6 +1669,74 @@ module newburgh_tb;
       fail($sformatf("ID reads 0x%04h after test mode", value));
     resume_after_reset();
     note("operation after test mode");
+  endtask
+
+  // In test mode every reset follows rst_n directly, so the reset synchronizers' state when test_mode
+  // rises must not matter. Issue slots fall on every second cycle, and a ramp start seven cycles after
+  // another lands three or four slots after it, so only the slot phase decides whether the two collide.
+  task automatic test_mode_release();
+    int value;
+    int outcome [3];
+
+    for (int edges = 0; edges < 3; edges++) begin
+      // stop both clocks low
+      @(negedge clk);
+      clk_run = 0;
+      in_clk_run = 0;
+      #(period);
+
+      // reset, then give the synchronizers part of their release
+      cut_allowed = 1;
+      rst_n = 0;
+      model_chip_reset();
+      #(40.0);
+      rst_n = 1;
+      #(period);
+      if (edges > 0) begin
+        clk_run = 1;
+        repeat (edges)
+          @(posedge clk);
+        clk_run = 0;
+        @(negedge clk);
+      end
+
+      // enter test mode with clk stopped
+      #(period);
+      test_mode = 1;
+      #(period);
+      clk_run = 1;
+
+      // send two ramp starts seven cycles apart
+      repeat (3)
+        idle_beat();
+      beat(1, 8'h10, 1, 1);
+      beat(1, 8'h00, 0, 0);
+      repeat (5)
+        idle_beat();
+      beat(1, 8'h20, 1, 1);
+      beat(1, 8'h00, 0, 0);
+      repeat (20)
+        idle_beat();
+
+      // leave test mode with clk stopped
+      @(negedge clk);
+      clk_run = 0;
+      #(period);
+      test_mode = 0;
+      in_clk_run = 1;
+      clk_run = 1;
+      cut_allowed = 0;
+      #(200.0);
+
+      // A collision and an early ramp start each count one frame error.
+      check_register(ADDRESS_FRAME_ERRORS, 1, "FRAME_ERRORS after two ramp starts in test mode");
+      spi_read(ADDRESS_STATUS, value);
+      outcome[edges] = value & STATUS_ACCEPTED;
+      note($sformatf("test mode entered %0d clk edges after rst_n rose: second ramp start %0s", edges,
+                     outcome[edges] ? "accepted" : "dropped as a collision"));
+      if (outcome[edges] != outcome[0])
+        fail($sformatf("test mode entered %0d clk edges after rst_n rose moves the issue slots", edges));
+    end
   endtask
 
   // memory BIST
