@@ -222,7 +222,7 @@ def macro_energy_table(liberty):
     return table, float(leakage.group(1)) * 1e-6
 
 
-def macro_access_power(vcd, liberty, from_ns=None, to_ns=None):
+def macro_access_power(vcd, liberty, macro_count, from_ns=None, to_ns=None):
     # The timer weighs each conditional energy by the static probability of its condition, as if
     # it were independent of the clock. A gated macro clock rises only with an access, so that
     # would count a small fraction of the reads and writes. Count every edge at the macro pins
@@ -246,8 +246,10 @@ def macro_access_power(vcd, liberty, from_ns=None, to_ns=None):
                 signals.setdefault(fields[3], []).append((scope[-1], fields[4], int(fields[2])))
             elif fields[0] == "$enddefinitions":
                 break
-        if macros != MACRO_COUNT:
-            raise CheckError(f"{vcd} holds {macros} macros, expected {MACRO_COUNT}")
+        if macros != macro_count:
+            raise CheckError(f"{vcd} holds {macros} macros, expected {macro_count}")
+        if macro_count == 0:
+            return 0.0
 
         # values by macro and pin, then the edges of each timestamp
         values = {}
@@ -297,7 +299,7 @@ def macro_access_power(vcd, liberty, from_ns=None, to_ns=None):
     span_ns = (min(to_ps, time_ps) - max(from_ps, first_ps)) / 1000.0
     if span_ns <= 0.0:
         raise CheckError(f"{vcd} holds no time between {from_ns} and {to_ns} ns")
-    return energy / span_ns + leakage_mw * MACRO_COUNT
+    return energy / span_ns + leakage_mw * macro_count
 
 
 def cut_dump(vcd, to_ns, target):
@@ -319,7 +321,7 @@ def cut_dump(vcd, to_ns, target):
             window.write(b"#%d\n" % to_ps)
 
 
-def standard_cell_power(netlist, spef, vcd, work, name, database=None):
+def standard_cell_power(netlist, spef, vcd, work, name, macro_count, database=None):
     for library in LIBERTY:
         if not library.is_file():
             raise CheckError(f"Liberty {library} is missing")
@@ -371,8 +373,8 @@ def standard_cell_power(netlist, spef, vcd, work, name, database=None):
     # take the clock network, macros and pads from the tool's own groups
     groups = dict(re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)", output, re.M))
     macros = re.search(r"^POWER macros (\d+)", output, re.M)
-    if len(groups) != 6 or macros is None or int(macros.group(1)) != MACRO_COUNT:
-        raise CheckError(f"no power groups or not {MACRO_COUNT} macros in {work / f'{name}_power.log'}")
+    if len(groups) != 6 or macros is None or int(macros.group(1)) != macro_count:
+        raise CheckError(f"no power groups or not {macro_count} macros in {work / f'{name}_power.log'}")
     figures = {group: float(value) * 1000.0 for group, value in groups.items()}
     figures["cells"] = total * 1000.0
     return figures, rows, int(annotated.group(1))
@@ -391,6 +393,7 @@ def main():
                         help="sign-off results with the typical parasitics")
     parser.add_argument("--netlist", help="gate-level netlist, in place of the one chosen from the build")
     parser.add_argument("--spef", help="parasitics of that netlist at the typical corner")
+    parser.add_argument("--macros", type=int, default=MACRO_COUNT, help="macro instances that the netlist must hold")
     parser.add_argument("--activity", help="folder of LOAD.vcd windows to judge with --netlist, in place of simulating")
     parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "power"))
     parser.add_argument("--output", default=str(ROOT / "build" / "newburgh" / "power_ratios.txt"))
@@ -428,8 +431,8 @@ def check(options):
             vcd = Path(options.activity) / f"{test}.vcd"
             if not vcd.is_file():
                 raise CheckError(f"{vcd} is missing")
-            power[test], cells, pins = standard_cell_power(netlist, spef, vcd, work, test)
-            power[test]["macros"] = macro_access_power(vcd, LIBERTY[2])
+            power[test], cells, pins = standard_cell_power(netlist, spef, vcd, work, test, options.macros)
+            power[test]["macros"] = macro_access_power(vcd, LIBERTY[2], options.macros)
             windows[test] = vcd.name
             say(f"{test}: {describe(power[test], cells)} from {vcd.name}, {pins} pins annotated")
 
@@ -445,8 +448,8 @@ def check(options):
             vcd = run_dir / "window.vcd"
             cut_dump(run_dir / "activity.vcd", window["to"], vcd)
             (run_dir / "activity.vcd").unlink()
-            power[test], cells, pins = standard_cell_power(netlist, spef, vcd, work, test, origin)
-            power[test]["macros"] = macro_access_power(vcd, LIBERTY[2], window["from"], window["to"])
+            power[test], cells, pins = standard_cell_power(netlist, spef, vcd, work, test, options.macros, origin)
+            power[test]["macros"] = macro_access_power(vcd, LIBERTY[2], options.macros, window["from"], window["to"])
             vcd.unlink()
             windows[test] = f"{window['from']:.0f}-{window['to']:.0f}"
             say(f"{test}: {describe(power[test], cells)} over {window['from']:.0f} to {window['to']:.0f} ns, "

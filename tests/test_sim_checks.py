@@ -67,10 +67,10 @@ def test_scan_fails_without_chains(tmp_path):
 
 # power ratios
 def test_power_finds_busy_idle(tmp_path):
-    code, output = run_check("power_ratios.py", "--netlist", CASES / "power_ratios_small.v",
+    code, output = run_check("power_ratios.py", "--netlist", CASES / "power_ratios_small.v", "--macros", 0,
                              "--activity", CASES / "power_ratios_idle_busy", "--work", tmp_path)
     assert code == 1
-    assert re.search(r"idle +idle.vcd +[\d.]+ +1\.000 +0\.15  FAIL", output)
+    assert re.search(r"idle +idle.vcd( +[\d.]+){5} +1\.000 +0\.15  FAIL", output)
 
 
 def test_power_fails_without_netlist(tmp_path):
