@@ -68,7 +68,8 @@
       "+test=bist",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2081,6 +2081,85 @@ module newburgh_tb;
     check_counters();
   endtask
 
+  // A stream made only of ramp starts. Three in four count a frame error, because each collides with the
+  // start issued before it or starts a new ramp early. At the readout's own rate the FIFO never fills, so
+  // in_clk runs at twice the rate of clk here. The FIFO then loses every second sample, and both counters
+  // pass 65,535 within 180,000 samples (1.8 ms).
+  task automatic ramp_start_stream(int samples);
+    @(negedge in_clk);
+    in_period = period / 2.0;
+    for (int i = 0; i < samples; i++) begin
+      beat(1, 8'h40, 1, 1);
+      beat(1, 8'h00, 0, 0);
+    end
+    idle_beat();
+    @(negedge in_clk);
+    in_period = period;
+    #(500.0);
+  endtask
+
+  // FRAME_ERRORS and LOST at saturation, and cleared from it
+  task automatic test_counters();
+    int errors_value;
+    int lost_value;
+
+    // count toward the limit
+    ramp_start_stream(100000);
+    spi_read(ADDRESS_FRAME_ERRORS, errors_value);
+    spi_read(ADDRESS_LOST, lost_value);
+    note($sformatf("after 100,000 ramp starts FRAME_ERRORS reads %0d and LOST %0d", errors_value, lost_value));
+    if (errors_value < 30000 || errors_value >= 16'hFFFF)
+      fail($sformatf("FRAME_ERRORS reads %0d after 100,000 ramp starts", errors_value));
+    if (lost_value < 40000 || lost_value >= 16'hFFFF)
+      fail($sformatf("LOST reads %0d after 100,000 ramp starts", lost_value));
+
+    // run past the limit, then further
+    ramp_start_stream(80000);
+    check_register(ADDRESS_FRAME_ERRORS, 16'hFFFF, "FRAME_ERRORS past its limit");
+    check_register(ADDRESS_LOST, 16'hFFFF, "LOST past its limit");
+    ramp_start_stream(2000);
+    check_register(ADDRESS_FRAME_ERRORS, 16'hFFFF, "FRAME_ERRORS held at its limit");
+    check_register(ADDRESS_LOST, 16'hFFFF, "LOST held at its limit");
+    note("both counters held at 0xFFFF");
+
+    // Start one ramp that the model can follow. The chip may count one more frame error for it, which
+    // the saturated counter does not show.
+    frame_errors = 16'hFFFF;
+    lost = 16'hFFFF;
+    model_abandon();
+    send_frame(0, 4, 0, 1, 1);
+    idle_beat();
+    #(300.0);
+    check_counters();
+    check_status(STATUS_ACCEPTED);
+
+    // clear each counter alone, then count again
+    spi_write(ADDRESS_FRAME_ERRORS, 16'hFFFF);
+    check_counters();
+    error_stream(3);
+    idle_beat();
+    #(300.0);
+    check_counters();
+    spi_write(ADDRESS_LOST, 16'h1234);
+    check_counters();
+    note("each counter cleared from saturation alone");
+
+    ramp_start_stream(40);
+    spi_read(ADDRESS_LOST, lost_value);
+    spi_read(ADDRESS_FRAME_ERRORS, errors_value);
+    note($sformatf("a burst of 40 ramp starts after the clear: LOST %0d, FRAME_ERRORS %0d", lost_value,
+                   errors_value));
+    if (lost_value < 1 || lost_value > 32)
+      fail($sformatf("LOST reads %0d after a burst of 40 samples", lost_value));
+    if (errors_value <= 3 || errors_value > 3 + 40)
+      fail($sformatf("FRAME_ERRORS reads %0d after a burst of 40 ramp starts", errors_value));
+    spi_write(ADDRESS_FRAME_ERRORS, 0);
+    spi_write(ADDRESS_LOST, 0);
+    check_counters();
+    model_abandon();
+    note("both counters count again after a clear");
+  endtask
+
   // random settings and data
   task automatic test_random();
     int reads;
@@ -2206,7 +2285,7 @@ module newburgh_tb;
     spi_half = 25.0;
     window = 400.0;
     collision_window = 7.0 * period;
-    watchdog_ns = 2000000.0;
+    watchdog_ns = (test_name == "counters") ? 4000000.0 : 2000000.0;
     note($sformatf("seed %0d, clk period %0.2f ns, in_clk phase %0.3f ns", seed, period, in_phase));
 
     fork
@@ -2236,6 +2315,7 @@ module newburgh_tb;
       "bist": test_bist();
       "registers": test_registers();
       "random": test_random();
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
