@@ -28,3 +28,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [power]
 sources.VDD = [["TopMetal2", 3179.00, 1919.00], ["TopMetal2", 339.00, 3105.00], ["TopMetal2", 3120.00, 3048.00], ["TopMetal2", 339.00, 379.00], ["TopMetal2", 3120.00, 371.00], ["TopMetal2", 281.00, 1790.00]]
 sources.VSS = [["TopMetal2", 3159.00, 827.00], ["TopMetal2", 3159.00, 2805.00], ["TopMetal2", 354.00, 3072.00], ["TopMetal2", 354.00, 395.00], ["TopMetal2", 301.00, 600.00], ["TopMetal2", 301.00, 2850.00]]
+
+# The timer weighs each SRAM access energy by the static probability of its condition, which
+# misses most accesses behind the gated macro clock. It gave 2.38 mW for the twelve macros at
+# full load, against 30.95 mW counted per access by scripts/power_ratios.py (run r012), so the
+# difference is added to each instance.
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.38
