@@ -34,3 +34,10 @@ sources.VSS = [["TopMetal2", 3159.00, 827.00], ["TopMetal2", 3159.00, 2805.00], 
 # full load, against 30.95 mW counted per access by scripts/power_ratios.py (run r012), so the
 # difference is added to each instance.
 macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.38
+
+# The stored pixel state is checked against the model by a monitor bound into the SRAM model,
+# which the design's own bench may not do.
+[[extra_bench]]
+top = "newburgh_tb"
+files = ["tb/rfp_model_pkg.sv", "tb/newburgh_tb.sv", "tb/rfp_state_check.sv"]
+plusargs = ["+test=jumps +stored_state"]

@@ -83,6 +83,7 @@ module newburgh_tb;
   bit in_clk_run;
   bit junk_enable;
   bit verbose;
+  bit state_check_wanted;
   realtime watchdog_ns;
 
   // expected records
@@ -909,6 +910,25 @@ module newburgh_tb;
     check_counters();
   endtask
 
+  // Compare the stored state words of the first pixels with the model when +stored_state asks for it.
+  // Only a monitor bound to the SRAM model can read the words, so the run fails if none answers.
+  task automatic check_stored_state(int pixels);
+    if (!state_check_wanted)
+      return;
+    state_check_pixels = pixels;
+    state_monitors = 0;
+    state_words_checked = 0;
+    state_mismatches = 0;
+    -> state_check;
+    #(1.0);
+    if (state_monitors != 12)
+      fail($sformatf("stored state asked for, but %0d of 12 SRAM monitors answered", state_monitors));
+    if (state_mismatches != 0)
+      fail($sformatf("%0d stored state words differ from the model", state_mismatches));
+    note($sformatf("stored state of %0d pixels matches the model, %0d words in %0d macros", pixels,
+                   state_words_checked, state_monitors));
+  endtask
+
   // directed cases for the jump test and the fold
   task automatic test_jumps();
     int first;
@@ -947,6 +967,7 @@ module newburgh_tb;
     send_ramp(16, 8, RATE_FULL);
     drain();
     note("hits on reads 1, 2, k and k + 1, saturation and descending ramps");
+    check_stored_state(16);
 
     // the two-segment ramp in both orders
     configure(7, 8, 60000, 100, 0, 0);
@@ -983,6 +1004,7 @@ module newburgh_tb;
     send_ramp(8, 3, RATE_FULL);
     drain();
     note("three-read ramp");
+    check_stored_state(8);
 
     // two reads
     configure(2, 8, 60000, 100, 0, 0);
@@ -2279,6 +2301,7 @@ module newburgh_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
     verbose = $test$plusargs("verbose");
+    state_check_wanted = $test$plusargs("stored_state");
     void'($urandom(seed));
     in_period = period;
     in_phase = real'($urandom_range(999)) * period / 1000.0;

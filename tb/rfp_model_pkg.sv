@@ -359,6 +359,29 @@ package rfp_model_pkg;
     return SAMPLE_ISSUED;
   endfunction
 
+  // stored state check, answered by monitors bound to the SRAM model
+  event state_check;
+  int state_check_pixels;
+  int state_monitors;
+  int state_words_checked;
+  int state_mismatches;
+
+  function automatic logic [191:0] state_word(pixel_state_t s);
+    logic [191:0] word = '0;
+    word[15:0] = 16'(s.last_read);
+    word[31:16] = 16'(s.first_read);
+    word[54:32] = 23'(s.seg_sum);
+    word[60:55] = 6'(s.seg_reads);
+    word[61] = s.saturated;
+    word[62] = s.saturated_first;
+    word[91:64] = 28'(s.seg_cross);
+    word[127:92] = 36'(s.seg_sq);
+    word[152:128] = 25'(s.pool_num);
+    word[168:153] = 16'(s.pool_den);
+    word[173:169] = 5'(s.jumps);
+    return word;
+  endfunction
+
   // record fields
   function automatic longint record_num(logic [47:0] record);
     return longint'(signed'(record[47:23]));

@@ -1,0 +1,51 @@
+// Stored pixel state monitor
+
+module rfp_state_check
+  import rfp_model_pkg::*;
+(
+  input logic [63:0] memory [0:1023]
+);
+
+  int bank = -1;
+  int column = -1;
+
+  // Take the bank and column from the instance path. The RTL and the flattened netlist of the
+  // mutant runs both keep the band and column names in it.
+  initial begin
+    string path = $sformatf("%m");
+    for (int i = 0; i + 13 < path.len(); i++) begin
+      if (path.substr(i, i + 11) == "u_band_north")
+        bank = 0;
+      if (path.substr(i, i + 11) == "u_band_south")
+        bank = 2;
+    end
+    for (int i = 0; i + 13 < path.len(); i++) begin
+      if (path.substr(i, i + 12) == "u_even_column")
+        column = path.getc(i + 13) - "0";
+      if (path.substr(i, i + 11) == "u_odd_column") begin
+        column = path.getc(i + 12) - "0";
+        bank += 1;
+      end
+    end
+  end
+
+  // compare every pixel of this bank
+  always @(state_check) begin
+    logic [191:0] expected;
+    if (bank >= 0 && column >= 0) begin
+      state_monitors++;
+      for (int pixel = bank; pixel < state_check_pixels; pixel += 4) begin
+        expected = state_word(pixel_state[pixel]);
+        if (memory[pixel >> 2] !== expected[64 * column +: 64]) begin
+          $display("newburgh_tb: stored state of pixel %0d, word %0d: %016h, expected %016h", pixel, column,
+                   memory[pixel >> 2], expected[64 * column +: 64]);
+          state_mismatches++;
+        end
+        state_words_checked++;
+      end
+    end
+  end
+
+endmodule
+
+bind SRAM_1P_behavioral_bm_bist rfp_state_check u_state_check (.memory(memory));
