@@ -40,9 +40,12 @@ foreach {mode value} {func 0 shift 1} {
   dict set routed_arrivals $mode [clock_pin_arrivals]
 }
 # Give each register or macro clock pin whose routed slew is over 0.17 ns at the slow corner a
-# buffer of its own beside it, driven from the same net. In run r011 one capture register lay in
-# the alley beside its SRAM, 370 um from the rest of its leaf, and its clock wire detoured to
-# 1,160 um: 0.26 ns of slew at the slow corner and 0.21 at the typical one, against 0.15.
+# buffer of its own beside it. In run r011 one capture register lay in the alley beside its SRAM,
+# 370 um from the rest of its leaf, and its clock wire detoured to 1,160 um: 0.26 ns of slew at
+# the slow corner and 0.21 at the typical one, against 0.15. Where the pin's driver is a buffer
+# with room on its input net, the new buffer takes that net, so that the pin keeps its count of
+# stages: fed from the same net, the register of run r013 arrived 0.065 ns after every other
+# sink, and the skew was 0.601 ns.
 set slew_split 0.17
 set split_count 0
 foreach name [lsort -unique [concat [dict keys [dict get $routed_arrivals func]] \
@@ -53,6 +56,15 @@ foreach name [lsort -unique [concat [dict keys [dict get $routed_arrivals func]]
   }
   set iterm [$block findITerm $name]
   set input [$iterm getNet]
+  foreach driver [$input getITerms] {
+    set driver_inst [$driver getInst]
+    if {[$driver isOutputSignal] && [regexp {^sg13g2_buf} [[$driver_inst getMaster] getName]]} {
+      set upstream [[$driver_inst findITerm A] getNet]
+      if {$upstream ne "NULL" && [llength [$upstream getITerms]] <= 8} {
+        set input $upstream
+      }
+    }
+  }
   set buffer_name "clock_slew_[incr split_count]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
   set output [odb::dbNet_create $block ${buffer_name}_clk]
