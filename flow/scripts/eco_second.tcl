@@ -16,6 +16,14 @@ report_worst_slack -min -digits 3
 remove_fillers
 global_route -start_incremental
 
+# Repair setup by sizing alone while every net still has its extracted parasitics. A new buffer
+# would be timed on the placement estimate. In run r013 the first round's reroute left one path
+# at -0.115 ns, a sg13g2_nor3_1 driving 0.067 pF, and this round did not look at setup.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp
+puts "eco2: after setup sizing"
+report_worst_slack -max -digits 3
+
 # Bring the muxed registers' shift clock forward, buffer the SRAM outputs over their load margin,
 # upsize the drivers of pins over a slew or capacitance limit, delay the SRAM inputs short of
 # their hold margin, then repair hold at both corners with the setup margin kept.
