@@ -417,3 +417,71 @@ Timing budgets
        a clock gate
    * - static drop
      - 1.6% of 1.2 V at full load on VDD and VSS, which is 2% at 1.25 times full-load power
+
+Timing exceptions
+-----------------
+
+The table lists every false path and maximum delay in the mode constraints, with what covers
+it. The ``func.sdc`` lines also hold in ``bist``, which reads that file. No mode has a multicycle
+path or clock group. The crossings check of sign-off finds every crossing in ``func`` and
+``bist`` and confirms that it has the structure of its ``[[crossing]]`` entry in
+``signoff/newburgh_constraints.toml``. It does not judge Gray coding or the stability of the
+data, and it does not search ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC line
+     - reason
+     - covered by
+   * - func, bist
+     - ``func.sdc:67``, ``func.sdc:68``, ``in_clk`` to ``clk``, 10 ns maximum and no hold
+     - FIFO pointers and the lost-sample count cross through two-flop synchronizers, and a FIFO
+       word is read only after the write pointer has passed it
+     - crossings check (synchronizers on ``write_gray``, ``lost_gray`` and ``write_active``,
+       and ``u_fifo.memory`` qualified by the write pointer)
+   * - func, bist
+     - ``func.sdc:72``, ``func.sdc:73``, ``clk`` to ``in_clk``, 10 ns maximum and no hold
+     - the read pointer crosses back through a synchronizer, and the soft input reset enters
+       the ``in_clk`` reset synchronizer asynchronously
+     - crossings check (synchronizer on ``read_gray``, reset scheme on ``input_reset``)
+   * - func, bist
+     - ``func.sdc:77``, ``func.sdc:78``, ``spi_sck`` to ``clk``, 10 ns maximum and no hold
+     - SPI requests cross as synchronized toggles, and the shift registers they qualify stand
+       still until the next transfer
+     - crossings check (synchronizers on ``read_request`` and ``write_request``, and the SPI
+       address and data registers qualified by them)
+   * - func, bist
+     - ``func.sdc:82``, ``func.sdc:83``, ``clk`` to ``spi_sck``, 10 ns maximum and no hold
+     - the read acknowledge crosses through a synchronizer, and the read hold register is
+       loaded into the shift register only after it
+     - crossings check (synchronizer on ``read_acknowledge``, ``read_hold`` qualified by it)
+   * - func, bist
+     - ``func.sdc:87``, ``func.sdc:88``, from ``rst_n``, 10 ns maximum and no hold
+     - ``rst_n`` asserts asynchronously and is released through the reset synchronizer of each
+       domain, or with ``spi_sck`` stopped in the SPI slave
+     - crossings check (reset scheme on ``rst_n`` for the ``clk`` and ``in_clk`` synchronizers),
+       and for the SPI slave the written reason only, which the check prints as not verified
+   * - shift
+     - ``shift.sdc:49``, every register to the D pin of every scan flop, no hold
+     - ``scan_en`` selects SCD in every scan flop for the whole shift, so D is never taken
+     - structural check in ``make scan-flush`` (below)
+   * - shift
+     - ``shift.sdc:54``, ``shift.sdc:55``, from ``rst_n``, 10 ns maximum and no hold
+     - test mode bypasses the reset synchronizers, and the tester holds ``rst_n`` high through
+       the shift
+     - the written reason only
+
+The cut at ``shift.sdc:49`` is true only while every SCE pin follows ``scan_en``. Before it
+shifts the chains, ``make scan-flush`` traces the SCE pin of every scan flop in the final
+netlist back to the core side of the ``scan_en`` pad cell. It fails if the trace passes any cell
+other than a buffer or an inverter, ends on a tie cell or a constant, or counts an odd number of
+inverters. The shift simulation alone cannot find such a cell, because it holds ``scan_en`` and
+``test_mode`` high, and an AND gate with ``test_mode`` or a tie-high cell passes it. On the final
+netlist of run r011 the 3,821 scan flops reach ``u_pad_scan_en.u_cell`` through 14 buffers each
+and no inverter. You can run the trace alone with ``python3 scripts/scan_flush.py --trace-only``.
+
+The flow's global routing step adds one more false path, to the record ports
+(``flow/scripts/global_route_pre.tcl``). Sign-off and the hand-off constraints start from the mode
+files and never see it.

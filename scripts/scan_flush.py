@@ -77,15 +77,140 @@ def find_inputs(build):
     raise CheckError(f"no netlist or database in {build} is newer than {chain_file}")
 
 
-def netlist_instances(netlist):
-    # instance name to cell name, escapes removed
-    instances = {}
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
-    for cell, name in pattern.findall(Path(netlist).read_text()):
+def read_netlist(netlist):
+    # instances with their cells and pin nets, escapes removed
+    text = Path(netlist).read_text()
+    cells = {}
+    pins = {}
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
+    for cell, name, body in statement.findall(text):
         if cell in ("module", "input", "output", "wire", "inout", "assign"):
             continue
-        instances[name.lstrip("\\")] = cell
-    return instances
+        name = name.lstrip("\\")
+        cells[name] = cell
+        pins[name] = {pin: net.lstrip("\\") for pin, net in connection.findall(body) if net}
+    ports = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", text, re.M))
+    aliases = {left.lstrip("\\"): right.lstrip("\\") for left, right in
+               re.findall(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)\s*;", text, re.M)}
+    return cells, pins, ports, aliases
+
+
+def read_cell_pins(liberty):
+    # pin directions of every cell, and the cells that pass one input through, inverted or not
+    directions = {}
+    kinds = {}
+    for block in re.split(r"\n\s*cell\s*\(", Path(liberty).read_text())[1:]:
+        cell = block.split(")", 1)[0].strip().strip('"')
+        found = []
+        for chunk in re.split(r"\bpin\s*\(", block)[1:]:
+            name = chunk.split(")", 1)[0].strip().strip('"')
+            direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", chunk)
+            function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", chunk)
+            found.append((name, direction.group(1) if direction else "", function.group(1) if function else ""))
+        directions[cell] = {name: direction for name, direction, _ in found}
+        inputs = [name for name, direction, _ in found if direction == "input"]
+        outputs = [(name, function.replace(" ", "")) for name, direction, function in found if direction == "output"]
+        if len(outputs) != 1:
+            continue
+        function = outputs[0][1]
+        if not inputs and function in ("0", "1"):
+            kinds[cell] = ("constant", None)
+        elif len(inputs) == 1 and function in (inputs[0], f"({inputs[0]})"):
+            kinds[cell] = ("buffer", inputs[0])
+        elif len(inputs) == 1 and function in (f"!{inputs[0]}", f"!({inputs[0]})", f"{inputs[0]}'"):
+            kinds[cell] = ("inverter", inputs[0])
+    return directions, kinds
+
+
+def trace_scan_enable(cells, pins, ports, aliases, directions, kinds):
+    # index the drivers of every net
+    drivers = {}
+    for name, cell in cells.items():
+        for pin, net in pins[name].items():
+            if cell.startswith("sg13g2_IOPad"):
+                direction = "output" if pin == "p2c" else "input"
+            else:
+                direction = directions.get(cell, {}).get(pin)
+            if direction != "input":
+                drivers.setdefault(net, []).append((name, pin))
+
+    # start from the port and the core side of its pad
+    if "scan_en" not in ports:
+        raise CheckError("the netlist has no scan_en input")
+    pads = [name for name, cell in cells.items()
+            if cell.startswith("sg13g2_IOPad") and pins[name].get("pad") == "scan_en" and pins[name].get("p2c")]
+    reached = {"scan_en": (0, 0)}
+    for pad in pads:
+        reached[pins[pad]["p2c"]] = (0, 0)
+    origin = pads[0] if pads else "the scan_en port"
+    failed = {}
+
+    # walk back from every SCE pin
+    flops = [name for name, cell in cells.items() if cell.startswith("sg13g2_sdf")]
+    faults = []
+    deepest = (0, None)
+    inverted = 0
+    for flop in flops:
+        net = pins[flop].get("SCE")
+        path = []
+        fault = None
+        while fault is None and net not in reached:
+            if not net:
+                fault = "is unconnected"
+            elif net in failed:
+                fault = failed[net]
+            elif re.fullmatch(r"\d*'[bh][0-9a-fA-F]+", net):
+                fault = f"is tied to {net}"
+            elif net in [step[0] for step in path]:
+                fault = f"lies on a loop through {net}"
+            elif net in aliases:
+                path.append((net, 0, 0))
+                net = aliases[net]
+            elif net.split("[")[0] in ports:
+                fault = f"reaches the {net} port"
+            elif len(drivers.get(net, [])) != 1:
+                fault = f"reaches {net}, which has {len(drivers.get(net, []))} drivers"
+            else:
+                instance, pin = drivers[net][0]
+                kind, input_pin = kinds.get(cells[instance], (None, None))
+                if kind == "constant":
+                    fault = f"is tied off by {cells[instance]} {instance}"
+                elif kind is None:
+                    fault = f"comes through {cells[instance]} {instance} (pin {pin})"
+                else:
+                    path.append((net, 1, int(kind == "inverter")))
+                    net = pins[instance].get(input_pin)
+
+        # keep the result of every net on the way, so that each branch is walked once
+        if fault is not None:
+            for step in path:
+                failed[step[0]] = fault
+            faults.append((flop, fault))
+            continue
+        depth, inversions = reached[net]
+        for step_net, buffers, inverters in reversed(path):
+            depth += buffers
+            inversions += inverters
+            reached[step_net] = (depth, inversions)
+        if inversions % 2:
+            faults.append((flop, f"sees {inversions} inverters on the way from scan_en"))
+            continue
+        inverted += inversions > 0
+        if depth > deepest[0] or deepest[1] is None:
+            deepest = (depth, flop)
+
+    # report
+    for flop, fault in faults[:10]:
+        say(f"FAIL SCE of {flop} {fault}")
+    if faults:
+        raise CheckError(f"{len(faults)} of {len(flops)} scan flops do not take SCE from scan_en through buffers alone")
+    if not flops:
+        raise CheckError("the netlist has no scan flops to trace")
+    found = f"{inverted} of them through an even number of inverters" if inverted else "no inverters"
+    say(f"scan enable: {len(flops)} scan flops traced to {origin} through buffers alone, "
+        f"deepest {deepest[0]} cells ({deepest[1]}), {found}")
+    return len(flops), deepest[0]
 
 
 def escaped(name):
@@ -175,6 +300,8 @@ def main():
     parser.add_argument("--macros", type=int, default=12, help="macro instances that the netlist must hold")
     parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "scan"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--trace-only", action="store_true",
+                        help="check the scan enable tree and stop before the simulation")
     options = parser.parse_args()
     try:
         return check(options)
@@ -184,7 +311,7 @@ def main():
 
 
 def check(options):
-    for tool in ("iverilog", "vvp", "yosys", "openroad"):
+    for tool in ("openroad",) if options.trace_only else ("iverilog", "vvp", "yosys", "openroad"):
         if shutil.which(tool) is None:
             raise CheckError(f"{tool} is not on PATH")
     work = Path(options.work)
@@ -210,7 +337,7 @@ def check(options):
 
     # compare the chain file with the netlist
     chains = read_chains(chain_file)
-    instances = netlist_instances(netlist)
+    instances, pins, ports, aliases = read_netlist(netlist)
     lengths = []
     for chain in range(CHAIN_COUNT):
         flops = 0
@@ -231,6 +358,14 @@ def check(options):
     if len(macros) != options.macros:
         raise CheckError(f"the netlist has {len(macros)} instances of {MACRO}, expected {options.macros}")
     say(f"{scan_flops} scan flops in {CHAIN_COUNT} chains, longest {max(lengths)}, {len(macros)} macros watched")
+
+    # Prove that every SCE follows scan_en, which the hold cut to the D pins in the shift constraints
+    # relies on. The simulation below drives scan_en high and would miss a gate that passes it.
+    directions, kinds = read_cell_pins(LIBERTY)
+    trace_scan_enable(instances, pins, ports, aliases, directions, kinds)
+    if options.trace_only:
+        say("PASS scan enable tree")
+        return 0
 
     # make a pattern of 0011 and random bits for each chain
     generator = random.Random(options.seed)

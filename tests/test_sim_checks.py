@@ -43,7 +43,18 @@ def scan(tmp_path, chains, netlist):
 def test_scan_flushes_small_chains(tmp_path):
     code, output = scan(tmp_path, "scan_flush_small_chains.txt", "scan_flush_small.v")
     assert code == 0
+    assert "12 scan flops traced to the scan_en port through buffers alone" in output
     assert "PASS 4 chains flushed" in output
+
+
+def test_scan_finds_gated_enable(tmp_path):
+    code, output = scan(tmp_path, "scan_flush_small_chains.txt", "scan_flush_gated_enable.v")
+    assert code == 1
+    assert "SCE of u_chain2.stage1 comes through sg13g2_and2_1 u_enable_gate" in output
+    assert "SCE of u_chain2.stage2 is tied off by sg13g2_tiehi" in output
+    assert "SCE of u_chain3.stage2 sees 3 inverters" in output
+    assert "3 of 12 scan flops" in output
+    assert "shifting" not in output
 
 
 def test_scan_finds_broken_chain(tmp_path):
