@@ -5,15 +5,16 @@ import argparse
 import os
 import re
 import shutil
-import subprocess
 import sys
 import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_common import ROOT, CheckError, progress, run, run_check  # noqa: E402
 from sim_models import write_cell_models  # noqa: E402
 
-ROOT = Path(__file__).resolve().parent.parent
+say = progress("bist_final")
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -34,23 +35,6 @@ ADDRESS_BIST_FAIL = 0x0D
 STATUS_RUNNING = 4
 STATUS_DONE = 8
 STATUS_PASSED = 16
-
-
-class CheckError(Exception):
-    pass
-
-
-def say(message):
-    print(f"bist_final: {message}", flush=True)
-
-
-def run(command, log_path, cwd=ROOT):
-    with open(log_path, "w") as log:
-        result = subprocess.run(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        tail = Path(log_path).read_text().splitlines()[-15:]
-        raise CheckError(f"{command[0]} failed (exit {result.returncode}), see {log_path}:\n" + "\n".join(tail))
-    return Path(log_path).read_text()
 
 
 def escaped(name):
@@ -237,21 +221,6 @@ def top_module(macros):
     return "\n".join(lines)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="run the memory BIST of the final netlist over SPI")
-    parser.add_argument("--build", default=str(ROOT / "build" / "newburgh"), help="flow results with final.v")
-    parser.add_argument("--netlist", help="netlist, in place of final.v in --build")
-    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "bist"))
-    parser.add_argument("--stuck", metavar="BANK.COLUMN:BIT",
-                        help="hold one data bit of that macro at 0 and expect the run to fail on it alone")
-    options = parser.parse_args()
-    try:
-        return check(options)
-    except CheckError as error:
-        say(f"FAIL {error}")
-        return 1
-
-
 def check(options):
     started = time.monotonic()
     for tool in ("iverilog", "vvp", "yosys"):
@@ -357,6 +326,17 @@ def judge(output, macros, stuck, work):
     else:
         say(f"PASS the damaged macro {label(stuck)} failed alone, the other {MACRO_COUNT - 1} passed")
     return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run the memory BIST of the final netlist over SPI")
+    parser.add_argument("--build", default=str(ROOT / "build" / "newburgh"), help="flow results with final.v")
+    parser.add_argument("--netlist", help="netlist, in place of final.v in --build")
+    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "bist"))
+    parser.add_argument("--stuck", metavar="BANK.COLUMN:BIT",
+                        help="hold one data bit of that macro at 0 and expect the run to fail on it alone")
+    options = parser.parse_args()
+    return run_check(check, options, say)
 
 
 if __name__ == "__main__":

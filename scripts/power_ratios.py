@@ -8,14 +8,15 @@ import mmap
 import os
 import re
 import shutil
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_common import ROOT, CheckError, progress, run, run_check  # noqa: E402
 from sim_models import netlist_from_database, write_cell_models  # noqa: E402
 
-ROOT = Path(__file__).resolve().parent.parent
+say = progress("power_ratios")
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CORNER = "typ_1p20V_25C"
 MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -66,23 +67,6 @@ puts "POWER macros [llength [get_cells -filter "ref_name == {macro}" *]]"
 report_power -digits 6
 report_power -instances $standard_cells -digits 9 > {instances}
 """
-
-
-class CheckError(Exception):
-    pass
-
-
-def say(message):
-    print(f"power_ratios: {message}", flush=True)
-
-
-def run(command, log_path, cwd=ROOT):
-    with open(log_path, "w") as log:
-        result = subprocess.run(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        tail = Path(log_path).read_text().splitlines()[-15:]
-        raise CheckError(f"{Path(command[0]).name} failed (exit {result.returncode}), see {log_path}:\n" + "\n".join(tail))
-    return Path(log_path).read_text()
 
 
 def choose_netlist(options, work):
@@ -386,25 +370,6 @@ def describe(figures, cells):
             f"pads {figures['Pad']:.3f} mW")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="standard-cell, macro and pad power of idle, quarter rate and full load")
-    parser.add_argument("--build", default=str(ROOT / "build" / "newburgh"), help="flow results with final.v")
-    parser.add_argument("--signoff", default=str(ROOT / "build" / "signoff" / "newburgh"),
-                        help="sign-off results with the typical parasitics")
-    parser.add_argument("--netlist", help="gate-level netlist, in place of the one chosen from the build")
-    parser.add_argument("--spef", help="parasitics of that netlist at the typical corner")
-    parser.add_argument("--macros", type=int, default=MACRO_COUNT, help="macro instances that the netlist must hold")
-    parser.add_argument("--activity", help="folder of LOAD.vcd windows to judge with --netlist, in place of simulating")
-    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "power"))
-    parser.add_argument("--output", default=str(ROOT / "build" / "newburgh" / "power_ratios.txt"))
-    options = parser.parse_args()
-    try:
-        return check(options)
-    except CheckError as error:
-        say(f"FAIL {error}")
-        return 1
-
-
 def check(options):
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -491,6 +456,21 @@ def check(options):
         return 1
     say("PASS idle and quarter rate within their share of full load")
     return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="standard-cell, macro and pad power of idle, quarter rate and full load")
+    parser.add_argument("--build", default=str(ROOT / "build" / "newburgh"), help="flow results with final.v")
+    parser.add_argument("--signoff", default=str(ROOT / "build" / "signoff" / "newburgh"),
+                        help="sign-off results with the typical parasitics")
+    parser.add_argument("--netlist", help="gate-level netlist, in place of the one chosen from the build")
+    parser.add_argument("--spef", help="parasitics of that netlist at the typical corner")
+    parser.add_argument("--macros", type=int, default=MACRO_COUNT, help="macro instances that the netlist must hold")
+    parser.add_argument("--activity", help="folder of LOAD.vcd windows to judge with --netlist, in place of simulating")
+    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "power"))
+    parser.add_argument("--output", default=str(ROOT / "build" / "newburgh" / "power_ratios.txt"))
+    options = parser.parse_args()
+    return run_check(check, options, say)
 
 
 if __name__ == "__main__":

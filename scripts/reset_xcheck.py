@@ -6,14 +6,15 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_common import ROOT, CheckError, progress, run, run_check  # noqa: E402
 from sim_models import write_cell_models  # noqa: E402
 
-ROOT = Path(__file__).resolve().parent.parent
+say = progress("reset_xcheck")
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 MACRO_PINS = ["A_MEN", "A_BIST_MEN", "A_WEN", "A_REN", "A_BIST_EN"]
@@ -22,23 +23,6 @@ COLUMNS = [f"u_{side}_column{column}" for side in ("even", "odd") for column in 
 CHECK_CYCLES = 200
 IN_CLK_PHASE_NS = 3.3
 RESET_START_NS = 31.7
-
-
-class CheckError(Exception):
-    pass
-
-
-def say(message):
-    print(f"reset_xcheck: {message}", flush=True)
-
-
-def run(command, log_path, cwd=ROOT):
-    with open(log_path, "w") as log:
-        result = subprocess.run(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        tail = Path(log_path).read_text().splitlines()[-15:]
-        raise CheckError(f"{command[0]} failed (exit {result.returncode}), see {log_path}:\n" + "\n".join(tail))
-    return Path(log_path).read_text()
 
 
 def require_tool(name):
@@ -133,23 +117,6 @@ def top_module(signals, period_ns, in_period_ns, reset_ns):
         "",
     ]
     return "\n".join(lines)
-
-
-def main():
-    parser = argparse.ArgumentParser(description="four-state simulation of newburgh_chip through its chip reset")
-    parser.add_argument("--design", default=str(ROOT / "design.json"))
-    parser.add_argument("--interface", default=str(ROOT / "doc" / "interface.rst"))
-    parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
-                        help="simulate FILE in place of the design file RTL")
-    parser.add_argument("--netlist", help="also simulate this gate-level netlist of the chip")
-    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "reset"))
-    options = parser.parse_args()
-
-    try:
-        return check(options)
-    except CheckError as error:
-        say(f"FAIL {error}")
-        return 1
 
 
 def check(options):
@@ -252,6 +219,18 @@ def simulate(name, sources, signals, period_ns, in_period_ns, reset_ns, work):
         return len(misses) or 1
     say(f"{name}: no X or Z on {len(signals)} bits after reset")
     return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="four-state simulation of newburgh_chip through its chip reset")
+    parser.add_argument("--design", default=str(ROOT / "design.json"))
+    parser.add_argument("--interface", default=str(ROOT / "doc" / "interface.rst"))
+    parser.add_argument("--replace", action="append", default=[], metavar="RTL=FILE",
+                        help="simulate FILE in place of the design file RTL")
+    parser.add_argument("--netlist", help="also simulate this gate-level netlist of the chip")
+    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "reset"))
+    options = parser.parse_args()
+    return run_check(check, options, say)
 
 
 if __name__ == "__main__":

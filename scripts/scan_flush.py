@@ -6,14 +6,15 @@ import os
 import random
 import re
 import shutil
-import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_common import ROOT, CheckError, progress, run, run_check  # noqa: E402
 from sim_models import netlist_from_database, write_cell_models  # noqa: E402
 
-ROOT = Path(__file__).resolve().parent.parent
+say = progress("scan_flush")
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -23,23 +24,6 @@ CHAIN_COUNT = 4
 PERIOD_NS = 50.0
 PATTERN_BITS = 96
 Q_DELAY_NS = 0.1
-
-
-class CheckError(Exception):
-    pass
-
-
-def say(message):
-    print(f"scan_flush: {message}", flush=True)
-
-
-def run(command, log_path, cwd=ROOT):
-    with open(log_path, "w") as log:
-        result = subprocess.run(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        tail = Path(log_path).read_text().splitlines()[-15:]
-        raise CheckError(f"{command[0]} failed (exit {result.returncode}), see {log_path}:\n" + "\n".join(tail))
-    return Path(log_path).read_text()
 
 
 def read_chains(path):
@@ -292,24 +276,6 @@ def top_module(patterns, macros, cycles):
     return "\n".join(lines)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="shift patterns through every scan chain of the netlist")
-    parser.add_argument("--build", default=str(ROOT / "build" / "newburgh"), help="flow results with chains.txt")
-    parser.add_argument("--chains", help="chain file, in place of the one in --build")
-    parser.add_argument("--netlist", help="netlist, in place of the one found in --build")
-    parser.add_argument("--macros", type=int, default=12, help="macro instances that the netlist must hold")
-    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "scan"))
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--trace-only", action="store_true",
-                        help="check the scan enable tree and stop before the simulation")
-    options = parser.parse_args()
-    try:
-        return check(options)
-    except CheckError as error:
-        say(f"FAIL {error}")
-        return 1
-
-
 def check(options):
     for tool in ("openroad",) if options.trace_only else ("iverilog", "vvp", "yosys", "openroad"):
         if shutil.which(tool) is None:
@@ -434,6 +400,20 @@ def find_delay(observed, expected, cycles):
         if all(observed[cycle] == expected[cycle - delay] for cycle in range(delay, cycles)):
             return delay
     return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="shift patterns through every scan chain of the netlist")
+    parser.add_argument("--build", default=str(ROOT / "build" / "newburgh"), help="flow results with chains.txt")
+    parser.add_argument("--chains", help="chain file, in place of the one in --build")
+    parser.add_argument("--netlist", help="netlist, in place of the one found in --build")
+    parser.add_argument("--macros", type=int, default=12, help="macro instances that the netlist must hold")
+    parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "scan"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--trace-only", action="store_true",
+                        help="check the scan enable tree and stop before the simulation")
+    options = parser.parse_args()
+    return run_check(check, options, say)
 
 
 if __name__ == "__main__":

@@ -4,30 +4,31 @@ import sys
 
 import pya
 
+
+def read_top(path, kind):
+    print(f"views: reading {path}")
+    layout = pya.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if [cell.name for cell in tops] != ["newburgh_chip"]:
+        sys.exit(f"views: {path} has {kind} {[cell.name for cell in tops]}, expected newburgh_chip")
+    return layout, tops[0]
+
+
 # read the GDS
-print(f"views: reading {gds}")
-layout = pya.Layout()
-layout.read(gds)
-tops = layout.top_cells()
-if [cell.name for cell in tops] != ["newburgh_chip"]:
-    sys.exit(f"views: {gds} has top cells {[cell.name for cell in tops]}, expected newburgh_chip")
-gds_box = tops[0].dbbox()
+layout, gds_top = read_top(gds, "top cells")
+gds_box = gds_top.dbbox()
 print(f"views: read {gds}, top cell newburgh_chip, {gds_box.width():g} x {gds_box.height():g} um, "
       f"{layout.cells()} cells, {layout.layers()} layers")
 
 # read the abstract
-print(f"views: reading {lef}")
-abstract = pya.Layout()
-abstract.read(lef)
-tops = abstract.top_cells()
-if [cell.name for cell in tops] != ["newburgh_chip"]:
-    sys.exit(f"views: {lef} has macros {[cell.name for cell in tops]}, expected newburgh_chip")
-lef_box = tops[0].dbbox()
+abstract, lef_top = read_top(lef, "macros")
+lef_box = lef_top.dbbox()
 pins = 0
 obstructions = []
 for index in abstract.layer_indexes():
     name = abstract.get_info(index).name
-    shapes = tops[0].shapes(index).size()
+    shapes = lef_top.shapes(index).size()
     if name.endswith(".PIN"):
         pins += shapes
     if name.endswith(".OBS") and shapes:
