@@ -87,6 +87,7 @@ $(VIEWS_WORK)/read_layout.log: $(VIEW_GDS) $(VIEW_LEF) $(SCRIPTS)/views_read_lay
 	klayout -b -r $(SCRIPTS)/views_read_layout.py -rd gds=$(VIEW_GDS) -rd lef=$(VIEW_LEF) >$@.new 2>&1 \
 	  || { tail -20 $@.new; exit 1; }
 	@grep '^views:' $@.new
+	@grep -q '^views: layout views read back' $@.new
 	@mv $@.new $@
 
 # Read a timing view back with OpenSTA, and fail on an error or on a warning about any line of a

@@ -1,8 +1,14 @@
 # Read-back of the layout views
 
-import sys
+import os
 
 import pya
+
+
+# Exit through os._exit, because sys.exit inside klayout -b -r returns 0 and prints nothing.
+def fail(message):
+    print(f"views: FAIL {message}", flush=True)
+    os._exit(1)
 
 
 def read_top(path, kind):
@@ -11,7 +17,7 @@ def read_top(path, kind):
     layout.read(path)
     tops = layout.top_cells()
     if [cell.name for cell in tops] != ["newburgh_chip"]:
-        sys.exit(f"views: {path} has {kind} {[cell.name for cell in tops]}, expected newburgh_chip")
+        fail(f"{path} has {kind} {[cell.name for cell in tops]}, expected newburgh_chip")
     return layout, tops[0]
 
 
@@ -38,6 +44,7 @@ print(f"views: read {lef}, macro newburgh_chip, {lef_box.width():g} x {lef_box.h
 
 # compare the outlines
 if lef_box != gds_box:
-    sys.exit(f"views: the abstract's outline {lef_box} differs from the GDS's {gds_box}")
+    fail(f"the abstract's outline {lef_box} differs from the GDS's {gds_box}")
 if pins == 0:
-    sys.exit(f"views: {lef} has no pin shapes")
+    fail(f"{lef} has no pin shapes")
+print("views: layout views read back")
