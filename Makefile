@@ -47,9 +47,11 @@ ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc f
 	$(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_clock.tcl eco_hold_pins.tcl eco_repair.tcl eco_common.tcl \
 	eco_second.tcl clock_fanout.tcl clock_balance.tcl \
 	global_route_pre.tcl)
-FINAL_INPUTS := $(BUILD)/eco.stamp $(SCRIPTS)/fill.py
+ECO3_INPUTS := $(BUILD)/eco.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl \
+	eco_common.tcl eco_third.tcl global_route_pre.tcl)
+FINAL_INPUTS := $(BUILD)/eco3.stamp $(SCRIPTS)/fill.py
 
-.PHONY: all synth floorplan global_place place cts grt route eco final ci-flow ci check-floorplan picture signoff \
+.PHONY: all synth floorplan global_place place cts grt route eco eco3 final ci-flow ci check-floorplan picture signoff \
 	clean FORCE
 .DEFAULT_GOAL := all
 all: final
@@ -62,6 +64,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco3: $(BUILD)/eco3.odb
 final: $(BUILD)/final.gds
 ci-flow: $(BUILD)/place.odb check-floorplan
 
@@ -80,6 +83,7 @@ $(BUILD)/cts.stamp: $(CTS_INPUTS)
 $(BUILD)/grt.stamp: $(GRT_INPUTS)
 $(BUILD)/route.stamp: $(ROUTE_INPUTS)
 $(BUILD)/eco.stamp: $(ECO_INPUTS)
+$(BUILD)/eco3.stamp: $(ECO3_INPUTS)
 $(BUILD)/final.stamp: $(FINAL_INPUTS)
 
 # Run one stage of the flow: restore its input database, run the ORFS steps, keep the result.
@@ -111,6 +115,8 @@ ORFS_ODB_route := 5_route
 ORFS_SDC_route := 5_route
 ORFS_ODB_eco := 5_route
 ORFS_SDC_eco := 5_route
+ORFS_ODB_eco3 := 5_route
+ORFS_SDC_eco3 := 5_route
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(call run_stage,synth,,do-yosys-canonicalize do-yosys do-1_synth,1_synth,1_synth)
@@ -198,6 +204,27 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
 	cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
 	cp $(ECO_WORK)/eco2.odb $@
 
+# Last round: extract the second round's result and mend the pins that its route left over a
+# limit, and its antennas, routing only what changed.
+include flow/eco3.mk
+ECO3_WORK := $(abspath $(BUILD)/eco3_work)
+$(BUILD)/eco3.odb: $(BUILD)/eco3.stamp $(BUILD)/eco.odb $(SRAM_LIBS)
+	@echo "== eco3"
+	@rm -rf $(ECO3_WORK) && mkdir -p $(ECO3_WORK)
+	@start=$$(date +%s); \
+	$(ECO_ENV) ECO_WORK=$(ECO3_WORK) ECO_SPEF_DIR=$(ECO3_WORK) ECO_INPUT=$(BUILD)/eco.odb $(ECO_OPENROAD) \
+	  $(SCRIPTS)/eco_extract.tcl >$(ECO3_WORK)/extract.log 2>&1 || { tail -20 $(ECO3_WORK)/extract.log; exit 1; }; \
+	$(ECO_ENV) ECO_WORK=$(ECO3_WORK) ECO_SPEF_DIR=$(ECO3_WORK) ECO_LIBS_slow="$(ECO_LIBS_slow)" \
+	  ECO_LIBS_fast="$(ECO_LIBS_fast)" ECO3_MAX_CAPACITANCE=$(ECO3_MAX_CAPACITANCE) \
+	  ECO3_ANTENNA_ROUNDS=$(ECO3_ANTENNA_ROUNDS) FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(BUILD)/eco.odb \
+	  ECO_OUTPUT=$(ECO3_WORK)/eco3.odb ECO_LOG=$(ECO3_WORK)/third.log $(ECO_OPENROAD) $(SCRIPTS)/eco_third.tcl \
+	  >$(ECO3_WORK)/third.log 2>&1; \
+	status=$$?; grep -E '^(eco3?:|worst)' $(ECO3_WORK)/third.log; \
+	test $$status -eq 0 || { tail -20 $(ECO3_WORK)/third.log; exit 1; }; \
+	echo "eco3 $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
+	cp $(BUILD)/eco.sdc $(BUILD)/eco3.sdc
+	cp $(ECO3_WORK)/eco3.odb $@
+
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIDE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk))
 
@@ -205,8 +232,8 @@ DIE_SIDE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk
 # with the seal ring in its top cell, and the front-end fill and the rest of the metal fill
 # inside the seal ring. The kit's own filler script had not finished its Activ and GatPoly step
 # after 27 minutes on this die.
-$(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/eco.odb
-	$(call run_stage,final,eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,6_final)
+$(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/eco3.odb
+	$(call run_stage,final,eco3,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,6_final)
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	$(ORFS) do-gds
