@@ -215,8 +215,10 @@ $(BUILD)/eco3.odb: $(BUILD)/eco3.stamp $(BUILD)/eco.odb $(SRAM_LIBS)
 	$(ECO_ENV) ECO_WORK=$(ECO3_WORK) ECO_SPEF_DIR=$(ECO3_WORK) ECO_INPUT=$(BUILD)/eco.odb $(ECO_OPENROAD) \
 	  $(SCRIPTS)/eco_extract.tcl >$(ECO3_WORK)/extract.log 2>&1 || { tail -20 $(ECO3_WORK)/extract.log; exit 1; }; \
 	$(ECO_ENV) ECO_WORK=$(ECO3_WORK) ECO_SPEF_DIR=$(ECO3_WORK) ECO_LIBS_slow="$(ECO_LIBS_slow)" \
-	  ECO_LIBS_fast="$(ECO_LIBS_fast)" ECO3_MAX_CAPACITANCE=$(ECO3_MAX_CAPACITANCE) \
-	  ECO3_ANTENNA_ROUNDS=$(ECO3_ANTENNA_ROUNDS) FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(BUILD)/eco.odb \
+	  ECO_LIBS_fast="$(ECO_LIBS_fast)" \
+	  ECO3_ANTENNA_ROUNDS=$(ECO3_ANTENNA_ROUNDS) ECO3_SKEW_LIMIT=$(ECO3_SKEW_LIMIT) \
+	  ECO3_MACRO_HOLD_ROOM=$(ECO3_MACRO_HOLD_ROOM) ECO3_MACRO_SETUP_ROOM=$(ECO3_MACRO_SETUP_ROOM) \
+	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(BUILD)/eco.odb \
 	  ECO_OUTPUT=$(ECO3_WORK)/eco3.odb ECO_LOG=$(ECO3_WORK)/third.log $(ECO_OPENROAD) $(SCRIPTS)/eco_third.tcl \
 	  >$(ECO3_WORK)/third.log 2>&1; \
 	status=$$?; grep -E '^(eco3?:|worst)' $(ECO3_WORK)/third.log; \
