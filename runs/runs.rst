@@ -158,3 +158,33 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      -
      -
      - BIST passes on all twelve macros, a stuck bit fails B2.1 alone; macros 30.9 mW at full load
+   * - :doc:`r013_clock_and_outputs`
+     - 2026-12-26
+     - r011's stages to placement, then the clock tree to sign-off at 628b45f, every check to its end
+     - -0.115
+     - -0.115
+     - +0.050
+     - 0
+     - clean but the kit's ``Pad.fR``; LVS passes
+     -
+     - skew 0.601 ns at slow in every mode (shift 0.778 before); clock-pin slew and SRAM load met
+   * - :doc:`r014_clean_release`
+     - 2026-12-26
+     - ``make signoff`` from a clean checkout (33c4ab4); DRC decks stopped unfinished
+     - +0.282
+     - 0
+     - +0.040
+     - 0
+     - not finished; LVS passes
+     -
+     - skew 0.668 ns; one buffer at 0.304 pF, one SRAM input slew at fast, one antenna net
+   * - :doc:`r016_last_round`
+     - 2026-12-26
+     - r014's stages to the second repair round, ``eco3`` and final at 900b148, ``make signoff --record``
+     - +0.282
+     - 0
+     - +0.040
+     - 0
+     - clean but the kit's ``Pad.fR``; LVS passes
+     -
+     - skew 0.668 ns (own check); electrical, antennas and clock pins met; r015, a trial of the last round, was stopped before its route
