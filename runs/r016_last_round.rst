@@ -52,9 +52,9 @@ I/O cells noted and not counted by the command. The verdict::
 
 Full-load power read 69.28 mW (2.38 mW added to each SRAM), and ``--record`` wrote its 20
 figures to ``runs/signoff.csv`` (setup +0.282 ns, hold +0.040 ns, cell area 0.706 mm², wire
-length 3.49 m), which no later run has yet compared. The own checks that ``make signoff`` runs
-after the sign-off were still running when this was written; the figures below come from the
-same checks run beside it on the same database.
+length 3.49 m), which no later run has yet compared. The own checks then ran under ``make signoff`` and
+failed only on the clock tree check (the skew below), as the same checks had beside the
+sign-off, from which the figures below come.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,8 @@ on that database. The release commit is named at the end of this section.
 
 `signoff run --release` was not run, since its bars allow nothing open.
 
-Release 1.0 is commit RELEASE_COMMIT.
+Release 1.0 is commit c9ef854. The commit after it only names it here and updates the records of
+run r016 and of CI.
 
 ## Targets and results
 
@@ -140,7 +141,7 @@ The test command, which CI runs, is
 It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants`, the model
 tests in `tests/` (pytest, with the switching simulation in ngspice), the flow through detailed
 placement, the floorplan check `scripts/check_floorplan.py` (and its failure on a bad case), and
-the early sign-off of the placed database. It took 9 min 54 s at 4 threads in a clean clone of commit 900b148.
+the early sign-off of the placed database. It took 9 min 42 s at 4 threads in a clean clone of commit c9ef854.
 
 `make` builds the chip to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching, the clock trunk and tree, global and
