@@ -6,7 +6,7 @@ VIEW_THREADS ?= 4
 VIEW_OPENROAD := openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_STA := sta -no_init -no_splash -exit
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func bist shift
+VIEW_MODES := func bist shift capture
 
 # Liberty of each corner: standard cells, pads and the SRAM copies of the build
 VIEW_LIBS_slow = $(ECO_LIBS_slow)

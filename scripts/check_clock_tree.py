@@ -20,7 +20,7 @@ CORNERS = {
     "typical": ("typ_1p20V_25C", "typ_1p20V_25C", "typ_1p2V_3p3V_25C", "typ_1p20V_25C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m40C", "fast_1p32V_3p6V_m40C", "fast_1p32V_m55C"),
 }
-MODES = ["func", "bist", "shift"]
+MODES = ["func", "bist", "shift", "capture"]
 failures = []
 
 

@@ -15,7 +15,7 @@ layout-floorplan:
 layout-clock-tree:
 	@mkdir -p $(LAYOUT_SCRATCH)
 	python3 scripts/check_clock_tree.py --stage-dir $(LAYOUT_STAGES) --sdc-dir flow/sdc \
-		--spef-dir build/signoff/newburgh/parasitics --scratch $(LAYOUT_SCRATCH)/clock_tree --jobs 3
+		--spef-dir build/signoff/newburgh/parasitics --scratch $(LAYOUT_SCRATCH)/clock_tree --jobs 4
 
 # Read the final netlist once the layout is finished, and the synthesized one before that.
 layout-clock-gating:

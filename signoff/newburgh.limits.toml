@@ -41,6 +41,13 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.3]
 
+# scan capture on the core clock pad, at the shift rate
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.3]
+
 # forwarded input clock
 [[timing.clock]]
 name = "in_clk"

@@ -11,16 +11,20 @@ sdc = ["flow/sdc/bist.sdc"]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+
 # SPI output on the same 16 mA pad and board as out_*
 [[timing.port]]
 name = "spi_miso"
 modes = ["func", "bist"]
 load_ff = 8000
 
-# tester timing in scan shift, against the clk pin
+# tester timing in scan shift and capture, against the clk pin
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [20.0, 25.0]
 output_ns = [0.0, 20.0]
 load_ff = 8000
@@ -88,8 +92,8 @@ reason = "rst_n asserts every clk and in_clk register at once and is released th
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers so that the tester drives every reset from rst_n, which it holds high through the shift"
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives every reset from rst_n, which it holds high through shift and capture"
 
 # scan chains stitched in the flow
 [[inserted]]
