@@ -40,15 +40,16 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/floorplan.mk $(addprefix $(SCRIPTS
 GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk $(SCRIPTS)/scan_stitch.tcl
 PLACE_INPUTS := $(BUILD)/global_place.stamp
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,clock_trunk.tcl \
-	clock_fanout.tcl clock_balance.tcl clock_report.tcl cts_post.tcl)
+	clock_fanout.tcl clock_balance.tcl clock_common.tcl clock_report.tcl cts_post.tcl)
 GRT_INPUTS := $(BUILD)/cts.stamp flow/route.mk $(SCRIPTS)/global_route_pre.tcl
 ROUTE_INPUTS := $(BUILD)/grt.stamp
 ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc flow/sdc/func.sdc flow/sdc/shift.sdc \
+	flow/sdc/capture.sdc \
 	$(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_clock.tcl eco_hold_pins.tcl eco_repair.tcl eco_common.tcl \
-	eco_second.tcl clock_fanout.tcl clock_balance.tcl \
+	eco_second.tcl clock_fanout.tcl clock_balance.tcl clock_common.tcl flow/cts.mk \
 	global_route_pre.tcl)
 ECO3_INPUTS := $(BUILD)/eco.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl \
-	eco_common.tcl eco_third.tcl global_route_pre.tcl)
+	eco_common.tcl clock_common.tcl eco_third.tcl global_route_pre.tcl)
 FINAL_INPUTS := $(BUILD)/eco3.stamp $(SCRIPTS)/fill.py
 
 .PHONY: all synth floorplan global_place place cts grt route eco eco3 final ci-flow ci check-floorplan picture signoff \
@@ -156,10 +157,34 @@ ECO_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(IO_LIB
 	$(abspath $(BUILD)/lib/$(SRAM)_slow_1p08V_125C.lib)
 ECO_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
 	$(abspath $(BUILD)/lib/$(SRAM)_fast_1p32V_m55C.lib)
+CLOCK_MACRO_LEAD := $(shell sed -n 's/^export CLOCK_MACRO_LEAD = //p' flow/cts.mk)
+ifeq ($(CLOCK_MACRO_LEAD),)
+$(error no CLOCK_MACRO_LEAD in flow/cts.mk)
+endif
 ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/$(SCRIPTS) ECO_WORK=$(ECO_WORK) ECO_SPEF_DIR=$(ECO_WORK) \
-	FLOW_SDC_FILE=$(CURDIR)/flow/sdc/flow.sdc MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+	FLOW_SDC_FILE=$(CURDIR)/flow/sdc/flow.sdc MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	CLOCK_MACRO_LEAD=$(CLOCK_MACRO_LEAD)
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/route.mk)
+
+# Hold misses of the test modes, which select clk at the in_clk and spi_sck roots and so have hold
+# paths that the repair session's func timing does not see: shift at the fast corner, and capture,
+# where paths that cross clock domains in operation become paths of clk, at both. Each is timed in
+# a session of its own, and the pin lists are merged, keeping each pin's worst slack.
+# $(1) database, $(2) folder of its extracted parasitics, $(3) merged list
+TEST_HOLD_JOBS := shift:fast capture:fast capture:slow
+define test_hold_pins
+	for job in $(TEST_HOLD_JOBS); do \
+	  mode=$${job%:*}; corner=$${job#*:}; \
+	  if [ $$corner = fast ]; then libs="$(ECO_LIBS_fast)"; else libs="$(ECO_LIBS_slow)"; fi; \
+	  $(ECO_ENV) ECO_LIBS="$$libs" ECO_SPEF=$(2)/$$corner.spef ECO_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$(1) ECO_OUTPUT=$(3).$$mode.$$corner \
+	    $(ECO_OPENROAD) $(SCRIPTS)/eco_hold_pins.tcl >$(3).$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(3).$$mode.$$corner.log; exit 1; }; \
+	  tail -1 $(3).$$mode.$$corner.log; \
+	done; \
+	cat $(foreach job,$(TEST_HOLD_JOBS),$(3).$(subst :,.,$(job))) | sort -k2,2g | awk '!seen[$$1]++' >$(3);
+endef
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
 	@echo "== eco"
@@ -172,14 +197,10 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
 	  $(ECO_OPENROAD) $(SCRIPTS)/eco_clock.tcl >$(ECO_WORK)/clock.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/clock.log; exit 1; }; \
 	grep -E '^(round|shift round)' $(ECO_WORK)/clock.log; \
-	$(ECO_ENV) ECO_LIBS="$(ECO_LIBS_fast)" ECO_SPEF=$(ECO_WORK)/fast.spef ECO_SDC=$(CURDIR)/flow/sdc/shift.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$(ECO_WORK)/clock.odb ECO_OUTPUT=$(ECO_WORK)/hold_shift_fast.txt \
-	  $(ECO_OPENROAD) $(SCRIPTS)/eco_hold_pins.tcl >$(ECO_WORK)/hold_shift_fast.log 2>&1 \
-	  || { tail -20 $(ECO_WORK)/hold_shift_fast.log; exit 1; }; \
-	tail -1 $(ECO_WORK)/hold_shift_fast.log; \
+	$(call test_hold_pins,$(ECO_WORK)/clock.odb,$(ECO_WORK),$(ECO_WORK)/hold_test.txt) \
 	$(ECO_ENV) ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_shift_fast.txt ECO_NEW_CELLS=$(ECO_WORK)/clock_cells.txt \
+	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_test.txt ECO_NEW_CELLS=$(ECO_WORK)/clock_cells.txt \
 	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/clock.odb ECO_OUTPUT=$(ECO_WORK)/eco.odb \
 	  ECO_LOG=$(ECO_WORK)/repair.log $(ECO_OPENROAD) $(SCRIPTS)/eco_repair.tcl >$(ECO_WORK)/repair.log 2>&1; \
 	status=$$?; grep -E '^(eco:|worst)' $(ECO_WORK)/repair.log; \
@@ -187,14 +208,10 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
 	mkdir -p $(ECO_WORK)/second; \
 	$(ECO_ENV) ECO_SPEF_DIR=$(ECO_WORK)/second ECO_INPUT=$(ECO_WORK)/eco.odb $(ECO_OPENROAD) $(SCRIPTS)/eco_extract.tcl \
 	  >$(ECO_WORK)/extract2.log 2>&1 || { tail -20 $(ECO_WORK)/extract2.log; exit 1; }; \
-	$(ECO_ENV) ECO_LIBS="$(ECO_LIBS_fast)" ECO_SPEF=$(ECO_WORK)/second/fast.spef ECO_SDC=$(CURDIR)/flow/sdc/shift.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$(ECO_WORK)/eco.odb ECO_OUTPUT=$(ECO_WORK)/hold_shift_fast2.txt \
-	  $(ECO_OPENROAD) $(SCRIPTS)/eco_hold_pins.tcl >$(ECO_WORK)/hold_shift_fast2.log 2>&1 \
-	  || { tail -20 $(ECO_WORK)/hold_shift_fast2.log; exit 1; }; \
-	tail -1 $(ECO_WORK)/hold_shift_fast2.log; \
+	$(call test_hold_pins,$(ECO_WORK)/eco.odb,$(ECO_WORK)/second,$(ECO_WORK)/hold_test2.txt) \
 	$(ECO_ENV) ECO_SPEF_DIR=$(ECO_WORK)/second ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_shift_fast2.txt ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
+	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_test2.txt ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
 	  ECO_MACRO_LOAD=$(ECO_MACRO_LOAD) \
 	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/eco.odb ECO_OUTPUT=$(ECO_WORK)/eco2.odb \
 	  ECO_LOG=$(ECO_WORK)/second.log $(ECO_OPENROAD) $(SCRIPTS)/eco_second.tcl >$(ECO_WORK)/second.log 2>&1; \
@@ -216,8 +233,7 @@ $(BUILD)/eco3.odb: $(BUILD)/eco3.stamp $(BUILD)/eco.odb $(SRAM_LIBS)
 	  $(SCRIPTS)/eco_extract.tcl >$(ECO3_WORK)/extract.log 2>&1 || { tail -20 $(ECO3_WORK)/extract.log; exit 1; }; \
 	$(ECO_ENV) ECO_WORK=$(ECO3_WORK) ECO_SPEF_DIR=$(ECO3_WORK) ECO_LIBS_slow="$(ECO_LIBS_slow)" \
 	  ECO_LIBS_fast="$(ECO_LIBS_fast)" \
-	  ECO3_ANTENNA_ROUNDS=$(ECO3_ANTENNA_ROUNDS) ECO3_SKEW_LIMIT=$(ECO3_SKEW_LIMIT) \
-	  ECO3_MACRO_HOLD_ROOM=$(ECO3_MACRO_HOLD_ROOM) ECO3_MACRO_SETUP_ROOM=$(ECO3_MACRO_SETUP_ROOM) \
+	  ECO3_ANTENNA_ROUNDS=$(ECO3_ANTENNA_ROUNDS) \
 	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(BUILD)/eco.odb \
 	  ECO_OUTPUT=$(ECO3_WORK)/eco3.odb ECO_LOG=$(ECO3_WORK)/third.log $(ECO_OPENROAD) $(SCRIPTS)/eco_third.tcl \
 	  >$(ECO3_WORK)/third.log 2>&1; \

@@ -8,6 +8,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export HOLD_SLACK_MARGIN = 0.05
+
+# The SRAM clock pins are balanced this far ahead of the latest register (ns, slow corner). With
+# them 0.3 ns ahead in run r016, the SRAM read paths had 1.0 to 1.8 ns of setup slack and the
+# write paths at least 3.0 ns, so the lead buys only hold at the SRAM inputs, which the repair
+# stage gives with delay cells there. At 0.1 ns the SRAMs stay inside the registers' own spread.
+export CLOCK_MACRO_LEAD = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export FLOW_SDC_FILE = $(FLOW_ROOT)/flow/sdc/flow.sdc

@@ -3,11 +3,12 @@
 # The tree builder balances each leaf net on its own, so branches behind a leaf gate arrive one
 # gate later than registers on a tap, and short trees earlier than long ones. Each leaf net is
 # moved to the latest register arrival by delay cells at its root, and the macro clock pins are
-# set 0.3 ns ahead of the registers that drive their inputs.
+# set CLOCK_MACRO_LEAD (flow/cts.mk) ahead of the latest register.
 
+source $::env(FLOW_SCRIPTS)/clock_common.tcl
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
-set macro_lead 0.3
+set macro_lead $::env(CLOCK_MACRO_LEAD)
 
 # A group within the tolerance is left alone. The smallest delay cell (sg13g2_buf_2, about
 # 0.12 ns at the slow corner) is used only from 0.04 ns above it, so that it rarely overshoots.
@@ -105,32 +106,10 @@ proc delay_net {net master_name} {
   return $output
 }
 
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] == "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
 # Put one delay cell in front of a single clock pin, such as a leaf gate's, so that the gate's
 # enable check moves with its registers.
 proc delay_pin {iterm master_name} {
-  set block [ord::get_db_block]
-  set name [delay_name]
-  set input [$iterm getNet]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $output
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  set box [[$iterm getInst] getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  return $inst
+  return [clock_insert $iterm $master_name [delay_name] [$iterm getNet]]
 }
 
 # After a round, step each of its delay cells down to a shorter one while the pins behind it
@@ -371,7 +350,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     # Delay the driver's input, so that the driver still carries the leaf net. A delay cell
     # that drove the leaf itself left its clock pins at over twice the slew limit.
-    set driver [clock_driver $net]
+    set driver [clock_net_driver $net]
     set driver_master [[$driver getMaster] getName]
     if {[string match *lgcp* $driver_master]} {
       lappend cells [list [delay_pin [$driver findITerm CLK] $cell] $pins $lead]

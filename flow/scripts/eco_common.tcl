@@ -1,4 +1,6 @@
-# Procedures that both repair rounds share
+# Procedures that the repair rounds share
+
+source $::env(FLOW_SCRIPTS)/clock_common.tcl
 
 # Each net's pins, and each cell's master and place, so that a round legalises and routes again
 # only what it changed.
@@ -27,14 +29,35 @@ proc eco_snapshot {} {
 }
 
 # Put a delay cell ahead of one pin, stepping down to a shorter one where setup would break.
-# The ladder starts at INDEX of sg13g2_dlygate4sd3_1, _sd2_1, _sd1_1 and sg13g2_buf_1.
+# The ladder starts at INDEX of sg13g2_dlygate4sd3_1, _sd2_1, _sd1_1 and sg13g2_buf_1. An SRAM
+# pin's cell goes beside the pin.
 proc eco_delay_pin {pin index buffer} {
   set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
-  insert_buffer -buffer_cell [lindex $delay_cells $index] -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
+  set place {}
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+    set place [list -location [eco_macro_pin_place $iterm]]
+  }
+  insert_buffer -buffer_cell [lindex $delay_cells $index] -load_pins $pin -buffer_name $buffer \
+    -net_name ${buffer}_net {*}$place
   while {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) && $index < [llength $delay_cells] - 1} {
     incr index
     replace_cell $buffer [lindex $delay_cells $index]
   }
+}
+
+# A place for a cell beside an SRAM pin, clear of the SRAM's halo on the side that the pin faces.
+proc eco_macro_pin_place {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  if {[$pin yMax] >= [$macro yMax]} {
+    set y [expr {[$macro yMax] / double($dbu) + 8.0}]
+  } else {
+    set y [expr {[$macro yMin] / double($dbu) - 12.0}]
+  }
+  return [list $x $y]
 }
 
 # Delay each register pin that misses hold in shift (ECO_SHIFT_HOLD: pin and slack a line).
@@ -280,17 +303,32 @@ proc eco_route_and_write {drc_report unrouted label} {
   }
 }
 
+# Legalise what the round changed, route again only the nets that changed or that reach a cell
+# that changed, and write the result.
+proc eco_route_changes {label drc_report unrouted} {
+  set block [ord::get_db_block]
+  eco_legalize
+  lassign [eco_changes] cells changed nets
+  puts "$label: [llength $cells] cells new, resized or moved, $changed nets changed, [llength $nets] nets to route"
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  eco_route_and_write $drc_report $unrouted $label
+}
+
 # Buffer each SRAM output whose load, on the extracted wires, is over the given share of the
 # SRAM's 0.064 pF limit: a buffer beside the pin takes the long wire. In run r011 A_DOUT[5] of one
 # south macro drove a repair buffer 190 um away through a detour, 0.067 pF at the slow corner.
 proc eco_macro_outputs {limit prefix} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set macro [$inst getBBox]
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
@@ -305,14 +343,7 @@ proc eco_macro_outputs {limit prefix} {
       if {$load <= $limit} {
         continue
       }
-      # place the buffer clear of the halo, on the side that the pin faces
-      set pin [$iterm getBBox]
-      set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
-      if {[$pin yMax] >= [$macro yMax]} {
-        set y [expr {[$macro yMax] / double($dbu) + 8.0}]
-      } else {
-        set y [expr {[$macro yMin] / double($dbu) - 12.0}]
-      }
+      lassign [eco_macro_pin_place $iterm] x y
       insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects \
         [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]] -location [list $x $y] \
         -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net
@@ -332,19 +363,8 @@ proc eco_shift_sinks {} {
   set sinks [dict create]
   foreach {mode value} {func 0 shift 1} {
     set_case_analysis $value [get_ports test_mode]
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [$inst getMaster]
-      foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {([$master isBlock] && [string match A_*CLK $pin])
-            || ([regexp {^sg13g2_(sdf|df|dl)} [$master getName]] && $pin in {CLK GATE GATE_N})} {
-          set name "[$inst getName]/$pin"
-          set sta_pin [get_pins $name]
-          if {[lsearch -exact [lmap clock [get_property $sta_pin clocks] {get_name $clock}] clk] >= 0} {
-            dict set sinks $name $mode [get_property $sta_pin arrival_max_rise]
-          }
-        }
-      }
+    dict for {name arrival} [clock_sink_arrivals] {
+      dict set sinks $name $mode $arrival
     }
   }
   return $sinks
@@ -382,14 +402,14 @@ proc eco_shift_trim {} {
       if {![string match *_mux.u_cell [$inst getName]]} {
         continue
       }
-      set driver [eco_net_driver [[$inst findITerm A1] getNet]]
+      set driver [clock_net_driver [[$inst findITerm A1] getNet]]
       while {$driver ne "" && [string match clock_delay_* [$driver getName]]} {
         set master [[$driver getMaster] getName]
         if {[dict exists $shorter $master] && ($chosen eq "" || [lsearch [dict keys $shorter] $master] <
             [lsearch [dict keys $shorter] [[$chosen getMaster] getName]])} {
           set chosen $driver
         }
-        set driver [eco_net_driver [[$driver findITerm A] getNet]]
+        set driver [clock_net_driver [[$driver findITerm A] getNet]]
       }
     }
     if {$chosen eq ""} {
@@ -409,15 +429,4 @@ proc eco_shift_trim {} {
   }
   unset_case_analysis [get_ports test_mode]
   return $steps
-}
-proc eco_net_driver {net} {
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }

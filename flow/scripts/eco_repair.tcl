@@ -28,8 +28,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 report_worst_slack -max -digits 3
 
-# Delay each register pin that misses hold in shift.
-puts "eco: [eco_shift_hold eco_hold] shift hold delay cells"
+# Delay each SRAM input short of the hold margin beside its pin: the SRAM clock pins are balanced
+# only CLOCK_MACRO_LEAD ahead of the registers. Then delay each register pin that misses hold in
+# shift or capture.
+puts "eco: [eco_macro_hold $::env(ECO_MACRO_HOLD_MARGIN) eco_macro_hold] SRAM input delay cells"
+puts "eco: [eco_shift_hold eco_hold] test mode hold delay cells"
 
 # repair hold at both corners
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)

@@ -38,16 +38,4 @@ puts "eco2: after the repairs, before routing"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-eco_legalize
-lassign [eco_changes] cells changed nets
-puts "eco2: [llength $cells] cells new, resized or moved, $changed nets changed, [llength $nets] nets to route"
-
-# route only the nets that changed, or that reach a cell that changed
-foreach name $nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-eco_route_and_write route2_drc.rpt unrouted2.odb eco2
+eco_route_changes eco2 route2_drc.rpt unrouted2.odb
