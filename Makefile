@@ -46,8 +46,7 @@ ROUTE_INPUTS := $(BUILD)/grt.stamp
 ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc flow/sdc/func.sdc flow/sdc/shift.sdc \
 	flow/sdc/capture.sdc \
 	$(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_clock.tcl eco_hold_pins.tcl eco_repair.tcl eco_common.tcl \
-	eco_second.tcl clock_fanout.tcl clock_balance.tcl clock_common.tcl flow/cts.mk \
-	global_route_pre.tcl)
+	eco_second.tcl clock_fanout.tcl clock_balance.tcl clock_common.tcl global_route_pre.tcl) flow/cts.mk
 ECO3_INPUTS := $(BUILD)/eco.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl \
 	eco_common.tcl clock_common.tcl eco_third.tcl global_route_pre.tcl)
 FINAL_INPUTS := $(BUILD)/eco3.stamp $(SCRIPTS)/fill.py
