@@ -8,7 +8,7 @@
 source $::env(FLOW_SCRIPTS)/clock_common.tcl
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
-set macro_lead $::env(CLOCK_MACRO_LEAD)
+set ::macro_lead $::env(CLOCK_MACRO_LEAD)
 
 # A group within the tolerance is left alone. The smallest delay cell (sg13g2_buf_2, about
 # 0.12 ns at the slow corner) is used only from 0.04 ns above it, so that it rarely overshoots.
@@ -42,11 +42,12 @@ proc leaf_pins {net} {
   return $pins
 }
 
-# Latest rising clk arrival over a list of pins, or nothing when clk does not reach them. On a
-# routed database each pin's arrival is the placement estimate plus that pin's offset from its
-# extracted arrival (::clock_pin_offsets, per mode: func or shift), which the caller reads before
-# any net is split.
-proc latest_arrival {pins} {
+# Earliest and latest rising clk arrival over a list of pins, or nothing when clk does not reach
+# them. On a routed database each pin's arrival is the placement estimate plus that pin's offset
+# from its extracted arrival (::clock_pin_offsets, per mode: func or shift), which the caller reads
+# before any net is split.
+proc arrival_range {pins} {
+  set earliest {}
   set latest {}
   foreach name $pins {
     set pin [get_pins $name]
@@ -64,8 +65,17 @@ proc latest_arrival {pins} {
     if {$latest == "" || $arrival > $latest} {
       set latest $arrival
     }
+    if {$earliest == "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
   }
-  return $latest
+  if {$latest == ""} {
+    return {}
+  }
+  return [list $earliest $latest]
+}
+proc latest_arrival {pins} {
+  return [lindex [arrival_range $pins] 1]
 }
 
 # Name a new delay cell, past those of an earlier balancing step.
@@ -152,6 +162,79 @@ proc trim_delays {entries target} {
   return $trimmed
 }
 
+# Bring late branches forward. Each round delays a branch on the arrivals before it, so a branch
+# can end past the target once the branches above it are delayed too: in run r016's tree step two
+# bist_fail registers ended 0.16 ns past it, behind a sg13g2_buf_2 that drove a long wire into a
+# fanout buffer (0.27 ns). A delay cell, of this step or an earlier one, whose pins all arrive
+# later than their target by more than the tolerance is stepped down, or a sg13g2_buf_2 taken
+# out, while that brings its pins' furthest arrival closer to the target; a step down is timed,
+# and a removal is judged on the cell's own delay.
+proc forward_late {target} {
+  set block [ord::get_db_block]
+  set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  estimate_parasitics -placement
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set steps 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output == "NULL" || $input == "NULL"} {
+      continue
+    }
+    set pins [leaf_pins $output]
+    set macros [llength [lsearch -all $pins */A_*CLK]]
+    if {$macros > 0 && $macros < [llength $pins]} {
+      continue
+    }
+    set aim [expr {$target - ($macros ? $::macro_lead : 0.0)}]
+    while {1} {
+      set range [arrival_range $pins]
+      if {$range == "" || [lindex $range 0] <= $aim + $::tolerance} {
+        break
+      }
+      lassign $range earliest latest
+      set off [expr {max($latest - $aim, $aim - $earliest)}]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $shorter $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $shorter $master]]
+        lassign [arrival_range $pins] earliest latest
+        if {max($latest - $aim, $aim - $earliest) >= $off} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          break
+        }
+        incr steps
+        continue
+      }
+      set delay [expr {[get_property [get_pins $name/X] arrival_max_rise]
+        - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {max($latest - $delay - $aim, $aim - $earliest + $delay) < $off} {
+        foreach iterm [$output getITerms] {
+          if {[[$iterm getMTerm] getIoType] == "INPUT"} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        incr steps
+      }
+      break
+    }
+  }
+  return $steps
+}
+
 # The delay cell for a deficit in ns, or nothing within the tolerance: the longest whose delay
 # at the slow corner, as measured behind the tree's buffers, cannot pass the deficit, so that
 # later rounds add to a branch rather than overshoot it. A cell at the far end of a long clock
@@ -199,7 +282,7 @@ foreach name $leaf_nets {
     lappend groups [list $net $register_pins 0.0 0.0]
   }
   if {[llength $macro_pins]} {
-    lappend groups [list $net $macro_pins $macro_lead 0.0]
+    lappend groups [list $net $macro_pins $::macro_lead 0.0]
   }
 }
 puts "Balancing [llength $groups] leaf groups"
@@ -407,6 +490,7 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+puts "late branches forward: [forward_late $::branch_target] steps shorter"
 spread_report "balanced registers"
 
 # In shift mode the in_clk and spi_sck roots select clk, which reaches their muxes from an early
