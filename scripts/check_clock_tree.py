@@ -148,9 +148,9 @@ def main():
     # run one OpenROAD session for each mode and corner
     jobs = [(mode, os.path.join(arguments.sdc_dir, f"{mode}.sdc"), corner, environment, arguments.scratch, arguments.timeout)
             for mode in modes for corner in corners]
-    print(f"check_clock_tree: {len(jobs)} sessions, {min(arguments.jobs, 3)} at a time, logs in {arguments.scratch}")
+    print(f"check_clock_tree: {len(jobs)} sessions, {arguments.jobs} at a time, logs in {arguments.scratch}")
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=min(arguments.jobs, 3)) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for mode, corner, output, note in pool.map(run_session, jobs):
             print(f"  {mode} {corner}: {'done' if output else note}")
             results[(mode, corner)] = (output, note)

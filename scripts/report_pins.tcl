@@ -1,13 +1,7 @@
 # Clock pin slew and SRAM output load
 
 # usage: REPORT_DB=final.odb REPORT_SPEF=x.spef REPORT_LIBS="..." REPORT_SDC=func.sdc openroad -exit scripts/report_pins.tcl
-foreach lib $::env(REPORT_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(REPORT_DB)
-read_spef $::env(REPORT_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
+source [file join [file dirname [file normalize [info script]]] report_load.tcl]
 
 # worst clock pin slews of registers and macros
 set slews {}

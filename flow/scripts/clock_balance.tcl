@@ -145,16 +145,7 @@ proc trim_delays {entries target} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $shorter $master]]
         continue
       }
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getIoType] == "INPUT"} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+      clock_remove $inst
       dict set ::delay_skip [lindex [lsort $pins] 0]/[llength $pins] 1
       break
     }
@@ -218,14 +209,7 @@ proc forward_late {target} {
       set delay [expr {[get_property [get_pins $name/X] arrival_max_rise]
         - [get_property [get_pins $name/A] arrival_max_rise]}]
       if {max($latest - $delay - $aim, $aim - $earliest + $delay) < $off} {
-        foreach iterm [$output getITerms] {
-          if {[[$iterm getMTerm] getIoType] == "INPUT"} {
-            $iterm disconnect
-            $iterm connect $input
-          }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        clock_remove $inst
         estimate_parasitics -placement
         incr steps
       }

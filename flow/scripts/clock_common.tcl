@@ -57,3 +57,17 @@ proc clock_insert {iterm master_name name input} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+# Take a cell out of the clock network: its loads go back on its input net.
+proc clock_remove {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getIoType] == "INPUT"} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
