@@ -199,6 +199,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
 	$(call test_hold_pins,$(ECO_WORK)/clock.odb,$(ECO_WORK),$(ECO_WORK)/hold_test.txt) \
 	$(ECO_ENV) ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
 	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_test.txt ECO_NEW_CELLS=$(ECO_WORK)/clock_cells.txt \
 	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/clock.odb ECO_OUTPUT=$(ECO_WORK)/eco.odb \
 	  ECO_LOG=$(ECO_WORK)/repair.log $(ECO_OPENROAD) $(SCRIPTS)/eco_repair.tcl >$(ECO_WORK)/repair.log 2>&1; \

@@ -285,6 +285,49 @@ one edge before and one after each change of ``A_BIST_EN``, with both macro
 enables low at those two edges. ``A_MEN`` and ``A_BIST_MEN`` are high only in
 a cycle whose closing edge accesses that macro.
 
+Clock tree skew budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The skew limit is 0.6 ns over every ``clk`` sink, registers and macro clock pins, in every mode
+at the slow corner. The tree is built to 0.55 ns of it, so that 0.05 ns remains. Skew is the
+latest sink less the earliest, so each term below is a share of the spread around the latest
+register arrival, the target to which the tree step balances every leaf tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - allowance
+     - how the flow holds it
+   * - register spread inside a leaf tree
+     - 0.20 ns
+     - branches balanced to the target in rounds, each within 0.08 ns; a branch left later than
+       the target by more than 0.08 ns has its delay cells stepped down
+   * - register spread between leaf trees
+     - 0.10 ns
+     - each leaf net delayed at its driver to the target, within 0.08 ns
+   * - SRAM advance
+     - 0.10 ns
+     - macro clock pins aimed 0.1 ns before the target (``CLOCK_MACRO_LEAD`` in
+       ``flow/cts.mk``)
+   * - muxed branches of test mode
+     - 0.05 ns
+     - the ``in_clk`` and ``spi_sck`` roots aimed 0.12 ns before the target in shift, and
+       stepped down on routed arrivals
+   * - routed against estimated arrivals
+     - 0.10 ns
+     - the repair stage balances again on the routed arrivals; its own route moves them again
+   * - total
+     - 0.55 ns
+     -
+
+The SRAM advance buys hold at the SRAM inputs and costs setup on the SRAM read paths. With the
+macros 0.3 ns ahead (run r016), the read paths had 1.0 to 1.8 ns of setup slack at the slow
+corner and the write paths at least 3.0 ns, while the worst input hold slack was 0.04 ns at the
+fast corner. The advance is therefore set to 0.1 ns, which keeps the macros inside the spread
+of the registers, and the repair stage gives the inputs the hold that the 0.2 ns costs, with a
+delay cell beside each SRAM pin short of 0.15 ns.
+
 Resets
 ------
 
@@ -350,6 +393,14 @@ leave on ``out_data[3:0]`` in test mode. In test mode a clock mux at the
 ``in_clk`` and ``spi_sck`` roots selects ``clk``, the reset synchronizers are
 bypassed by ``rst_n``, and ``scan_en`` opens every clock gate. The SRAM
 enables are held low in test mode, so that scan never operates a macro.
+
+Two modes time the test. In ``shift`` (``flow/sdc/shift.sdc``) ``scan_en`` is 1
+and every scan flop takes its scan input. In ``capture``
+(``flow/sdc/capture.sdc``) ``test_mode`` stays 1 and ``scan_en`` is 0 for one
+cycle of ``clk`` at 50 ns: every scan flop takes its functional input, the
+clock gates follow their own enables, and the paths that cross between
+``clk``, ``in_clk`` and ``spi_sck`` in operation are paths of ``clk``, with
+setup and hold timed. The repair stage repairs hold in both modes.
 
 Floorplan
 ---------
@@ -426,7 +477,9 @@ it. The ``func.sdc`` lines also hold in ``bist``, which reads that file. No mode
 path or clock group. The crossings check of sign-off finds every crossing in ``func`` and
 ``bist`` and confirms that it has the structure of its ``[[crossing]]`` entry in
 ``signoff/newburgh_constraints.toml``. It does not judge Gray coding or the stability of the
-data, and it does not search ``shift``.
+data, and it does not search ``shift``. The ``capture`` mode has no exception between
+registers: the paths that cross clock domains in operation are timed there for setup and
+hold.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +524,11 @@ data, and it does not search ``shift``.
      - ``shift.sdc:54``, ``shift.sdc:55``, from ``rst_n``, 10 ns maximum and no hold
      - test mode bypasses the reset synchronizers, and the tester holds ``rst_n`` high through
        the shift
+     - the written reason only
+   * - capture
+     - ``capture.sdc:47``, ``capture.sdc:48``, from ``rst_n``, 10 ns maximum and no hold
+     - test mode bypasses the reset synchronizers, and the tester holds ``rst_n`` high through
+       shift and capture
      - the written reason only
 
 The cut at ``shift.sdc:49`` is true only while every SCE pin follows ``scan_en``. Before it
