@@ -24,7 +24,7 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export SKIP_REPORT_METRICS ?= 0
 
-# settings by stage; the Makefile restarts the flow from the first stage whose file changed
+# Settings by stage. The Makefile restarts the flow from the first stage whose file changed.
 include $(FLOW_ROOT)/flow/synth.mk
 include $(FLOW_ROOT)/flow/floorplan.mk
 include $(FLOW_ROOT)/flow/place.mk

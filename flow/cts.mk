@@ -9,10 +9,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export HOLD_SLACK_MARGIN = 0.05
 
-# The SRAM clock pins are balanced this far ahead of the latest register (ns, slow corner). With
-# them 0.3 ns ahead in run r016, the SRAM read paths had 1.0 to 1.8 ns of setup slack and the
-# write paths at least 3.0 ns, so the lead buys only hold at the SRAM inputs, which the repair
-# stage gives with delay cells there. At 0.1 ns the SRAMs stay inside the registers' own spread.
+# SRAM clock lead over the latest register (ns, slow corner). The lead buys only hold at the SRAM
+# inputs, because the SRAM paths have setup to spare (1.0 to 1.8 ns on reads at a 0.3 ns lead,
+# 3.0 ns or more on writes), and the repair stage adds that hold with delay cells. At 0.1 ns the
+# SRAMs stay inside the registers' own spread.
 export CLOCK_MACRO_LEAD = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl

@@ -7,9 +7,9 @@ ECO_HOLD_MARGIN = 0.05
 # antenna repair rounds after the detailed route
 ECO_ANTENNA_ROUNDS = 3
 
-# hold margin of the SRAM inputs in the second round: the routed result has missed its
-# estimate there by 0.13 ns (run r010)
+# The SRAM inputs get a wider hold margin in both rounds, because the routed result can miss its
+# estimate there by 0.13 ns.
 ECO_MACRO_HOLD_MARGIN = 0.15
 
-# SRAM output load above which the second round buffers the pin: 75% of the SRAM's 0.064 pF
+# SRAM output load (pF) that the second round buffers, 75% of the SRAM's 0.064 pF limit
 ECO_MACRO_LOAD = 0.048

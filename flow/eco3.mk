@@ -1,4 +1,4 @@
 # Last repair round on the routed database
 
-# antenna repair rounds after its detailed route; three left one net in run r014
+# Antenna repair rounds after its detailed route. Three rounds leave one net unrepaired.
 ECO3_ANTENNA_ROUNDS = 6

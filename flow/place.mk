@@ -10,8 +10,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Stitch the scan chains by location once the cells have their global places.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# Repair with room for the routed wires, which ran up to twice the capacitance that placement
-# estimated on long nets (run r006).
+# Repair with room for the routed wires, which reach up to twice the capacitance that placement
+# estimates on long nets.
 export SETUP_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30

@@ -120,7 +120,7 @@ $(VIEWS_WORK)/read_sdc_%.log: $(VIEWS)/sdc/newburgh_chip_%.sdc $(VIEW_NETLIST) $
 	$(call read_view,READ_LIBS="$(VIEW_LIBS_slow)" READ_NETLIST=$(VIEW_NETLIST) READ_SDC=$<)
 
 # Write the pad table into the integration notes after checking the order against the pad-ring
-# script. Name the run that built the database, for example RUN=r011.
+# script. Name the run that built the database, for example RUN=r018.
 pad-table:
 	@test -n "$(RUN)" || { echo "pad-table: name the run that built $(BUILD)/final.odb, for example RUN=r011"; exit 1; }
 	@mkdir -p $(VIEWS)

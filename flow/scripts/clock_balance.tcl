@@ -15,10 +15,8 @@ set ::macro_lead $::env(CLOCK_MACRO_LEAD)
 set ::tolerance 0.08
 set ::clock_offset_mode func
 
-# The latest arrival that the groups are balanced to. The insertion limit is 3.5 ns from the clk
-# pad with the 5% late derate, so 3.33 ns without it; the routed tree of the repair stage has
-# ended up to 0.1 ns away from its own estimate. (In a trial the repair stage balanced every
-# group to one late bist_fail branch at 3.348 ns.)
+# Latest arrival that the groups are balanced to. The 3.5 ns insertion limit includes the 5% late
+# derate, which leaves 3.33 ns, and the routed tree can end up 0.1 ns away from its estimate.
 set ::target_cap 3.2
 
 # Collect the clock pins of registers and macros behind a net, through the tree's buffers.
@@ -122,10 +120,10 @@ proc delay_pin {iterm master_name} {
   return [clock_insert $iterm $master_name [delay_name] [$iterm getNet]]
 }
 
-# After a round, step each of its delay cells down to a shorter one while the pins behind it
-# arrive later than the target by more than the tolerance, and take out a sg13g2_buf_2 that is
-# still late; those pins are then not delayed again. Entries are {cell pins lead}. (In a trial
-# on run r008's routed tree a sg13g2_buf_2 put 0.41 ns on a branch whose deficit was 0.19.)
+# After a round, step each of its delay cells down while the pins behind it arrive later than the
+# target by more than the tolerance, and take out a sg13g2_buf_2 that is still late. Those pins
+# are then not delayed again, because even a sg13g2_buf_2 can put 0.41 ns on a branch that is
+# 0.19 ns short. Entries are {cell pins lead}.
 set ::delay_skip [dict create]
 proc trim_delays {entries target} {
   estimate_parasitics -placement
@@ -154,12 +152,10 @@ proc trim_delays {entries target} {
 }
 
 # Bring late branches forward. Each round delays a branch on the arrivals before it, so a branch
-# can end past the target once the branches above it are delayed too: in run r016's tree step two
-# bist_fail registers ended 0.16 ns past it, behind a sg13g2_buf_2 that drove a long wire into a
-# fanout buffer (0.27 ns). A delay cell, of this step or an earlier one, whose pins all arrive
-# later than their target by more than the tolerance is stepped down, or a sg13g2_buf_2 taken
-# out, while that brings its pins' furthest arrival closer to the target; a step down is timed,
-# and a removal is judged on the cell's own delay.
+# can end past the target once the branches above it are delayed too. Any delay cell, including
+# those of an earlier step, whose pins all arrive late by more than the tolerance is stepped down,
+# or taken out if it is a sg13g2_buf_2, while that brings its pins closer to the target. A step
+# down is timed, and a removal is judged on the cell's own delay.
 proc forward_late {target} {
   set block [ord::get_db_block]
   set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
@@ -219,13 +215,11 @@ proc forward_late {target} {
   return $steps
 }
 
-# The delay cell for a deficit in ns, or nothing within the tolerance: the longest whose delay
-# at the slow corner, as measured behind the tree's buffers, cannot pass the deficit, so that
-# later rounds add to a branch rather than overshoot it. A cell at the far end of a long clock
-# wire sees a slow input and is slower than alone: sg13g2_dlygate4sd3_1 gave 0.57 to 0.79 ns,
-# sg13g2_dlygate4sd2_1 0.30 to 0.47, sg13g2_dlygate4sd1_1 0.28 to 0.38 and sg13g2_buf_2 0.10 to
-# 0.20 in trial trees. A ladder that took sg13g2_dlygate4sd1_1 from a deficit of 0.2 ns, and
-# sg13g2_dlygate4sd3_1 from 0.63, left branches 0.24 and 0.33 ns late.
+# Pick the longest delay cell that cannot pass the deficit (ns), or none within the tolerance, so
+# that later rounds add to a branch rather than overshoot it. The thresholds sit just above the
+# slowest delays seen behind the tree's buffers at the slow corner, because a cell at the end of
+# a long clock wire is slower than alone (sg13g2_dlygate4sd3_1 0.57 to 0.79 ns,
+# sg13g2_dlygate4sd2_1 0.30 to 0.47, sg13g2_dlygate4sd1_1 0.28 to 0.38, sg13g2_buf_2 0.10 to 0.20).
 proc delay_cell {deficit} {
   if {$deficit <= $::tolerance + 0.04} {
     return ""
@@ -271,14 +265,12 @@ foreach name $leaf_nets {
 }
 puts "Balancing [llength $groups] leaf groups"
 
-# Balance the branches inside each leaf tree. A leaf net's tree can reach its registers through
-# different numbers of buffers, as where the fanout and spread repair splits one side of a net
-# whose registers lie in both bands: the short side arrived 0.9 ns early in run r008. Each round
-# walks every tree from its leaf net: a branch buffer whose registers (or macros) all arrive
-# early by more than the tolerance gets a delay cell at its input, and a branch on time is
-# entered and its own branches judged. A branch that holds both registers and macros is only
-# entered. A register or macro pin on an entered net that arrives early gets a delay cell of its
-# own.
+# Balance the branches inside each leaf tree. A leaf tree can reach its registers through
+# different numbers of buffers, for example where the fanout and spread repair splits a net whose
+# registers lie in both bands. Each round walks every tree from its leaf net. A branch buffer
+# whose pins all arrive early by more than the tolerance gets a delay cell at its input, and a
+# branch on time is entered and its own branches judged. A branch with both registers and macros
+# is only entered, and an early pin on an entered net gets a delay cell of its own.
 proc branch_buffers {net} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -293,7 +285,7 @@ proc branch_key {pins} {
   return "[lindex [lsort $pins] 0]/[llength $pins]"
 }
 # Walk a group's tree, calling the visit with {buffer-or-pin pins lead mixed} for each branch
-# buffer and each of the group's own pins met on the way; a branch is entered when the visit
+# buffer and each of the group's own pins met on the way. A branch is entered when the visit
 # returns 1.
 proc branch_walk {group visit} {
   lassign $group net pins lead offset
@@ -386,7 +378,7 @@ for {set round 1} {$round <= 8} {incr round} {
       set target $arrival
     }
   }
-  # A late group is not chased past the cap: it stays late alone.
+  # A late group is not chased past the cap, so it stays late alone.
   if {$target != "" && $target > $::target_cap} {
     set target $::target_cap
   }
@@ -480,9 +472,8 @@ spread_report "balanced registers"
 # In shift mode the in_clk and spi_sck roots select clk, which reaches their muxes from an early
 # tap of the trunk. Delay each mux's clk input so that its registers arrive 0.12 ns ahead of the
 # core's latest, and step a delay cell down where they end up later. Their own trees are not
-# balanced to clk, so they spread over about 0.3 ns and land between the macros and the core's
-# registers. In run r011 the muxed registers ended 0.27 ns after the core's, without a step down.
-# The functional input of the mux is left alone.
+# balanced to clk and spread over about 0.3 ns, which lands them between the macros and the
+# core's registers. The functional input of the mux is left alone.
 set shift_lead 0.12
 set_case_analysis 1 [get_ports test_mode]
 set ::clock_offset_mode shift

@@ -40,7 +40,7 @@ proc clock_sink_arrivals {} {
   return $arrivals
 }
 
-# Put a new cell of MASTER, named NAME, ahead of one clock pin: the cell takes the net INPUT and
+# Put a new cell of MASTER, named NAME, ahead of one clock pin. The cell takes the net INPUT and
 # drives the pin through a new clock net NAME_clk. It stands on the pin's cell until the next
 # legalisation.
 proc clock_insert {iterm master_name name input} {
@@ -58,7 +58,7 @@ proc clock_insert {iterm master_name name input} {
   return $inst
 }
 
-# Take a cell out of the clock network: its loads go back on its input net.
+# Take a cell out of the clock network and put its loads back on its input net.
 proc clock_remove {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]

@@ -3,7 +3,7 @@
 # The tree builder leaves some root buffers with 16 or 32 loads, and the trunk's band buffers can
 # have more than 8 taps, against the kit's fanout limit of 8. Each such driver gets one more stage
 # of buffers, one for each group of neighbouring loads. A copy of the driver in parallel
-# would keep the stage count but load the net above it, which slowed the tree in an earlier repair.
+# would keep the stage count but load the net above it and slow the tree.
 
 set block [ord::get_db_block]
 set ::fanout_limit 8
@@ -29,10 +29,10 @@ proc clock_driver_inst {net} {
   return NULL
 }
 
-# Count the groups that a clock net's loads need: at most 8 loads a group, and where the net
-# reaches register or macro clock pins, at most about 800 um of spread a group, the driver's
-# place included. A leaf net that the tree builder ran across a band left its clock pins at over
-# four times the slew limit, and so did a wire repeater 420 um from the three registers it drove.
+# Count the groups that a clock net's loads need. A group takes at most 8 loads and, where the net
+# reaches register or macro clock pins, at most about 800 um of spread with the driver's place
+# included. A leaf net run across a band leaves its clock pins at over four times the slew limit,
+# and so does a wire repeater 420 um from the three registers it drives.
 proc split_count {net} {
   set loads [clock_loads $net]
   set groups [expr {int(ceil([llength $loads] / double($::fanout_limit)))}]

@@ -60,7 +60,7 @@ set ::band_y(0) [expr {($::row_y(1) + $::sram_height + $::row_y(0)) / 2.0}]
 set ::band_y(1) [expr {($::row_y(2) + $::sram_height + $::row_y(1)) / 2.0}]
 set ::band_y(2) [expr {($::row_y(3) + $::sram_height + $::row_y(2)) / 2.0}]
 
-# Build one trunk: a strong buffer beside the root, one repeater in the west alley at each band
+# Build one trunk from a strong buffer beside the root, one repeater in the west alley at each band
 # down to the lowest band served, and a tap for each group of sinks in a band and column.
 proc build_trunk {name root_net sinks root_x root_y} {
   set groups [dict create]
@@ -158,7 +158,7 @@ foreach inst [$block getInsts] {
 }
 puts "Leaf clock gates moved to their registers: $moved_gates"
 
-# ungated branch; the root gates stay on the pad net so that they see the earliest edge
+# Ungated branch. The root gates stay on the pad net so that they see the earliest edge.
 set gate_box [[lindex $root_gates 0] getBBox]
 set root_x [expr {double([$gate_box xMin]) / $::dbu}]
 set root_y [expr {double([$gate_box yMin]) / $::dbu}]
@@ -181,9 +181,9 @@ foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Give the in_clk and spi_sck root muxes the stronger cell. The sg13g2_mux2_1 of the RTL put
-# 0.27 ns of slew on its output and took 0.53 ns with the root buffer behind it, which made
-# their registers the latest in shift (run r011).
+# Give the in_clk and spi_sck root muxes the stronger cell. The RTL's sg13g2_mux2_1 puts 0.27 ns
+# of slew on its output and takes 0.53 ns with the root buffer behind it, which makes their
+# registers the latest in shift.
 foreach inst [$block getInsts] {
   if {[string match *_mux.u_cell [$inst getName]]} {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]

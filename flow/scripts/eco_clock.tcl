@@ -10,14 +10,11 @@ foreach inst [$block getInsts] {
 
 source $::env(FLOW_SCRIPTS)/clock_common.tcl
 
-# Split any clock net still over the fanout or spread limit, and balance the leaf trees again on
-# the routed arrivals. The tree builder's estimate missed them by -0.23 to +0.37 ns, because the
-# placement estimate does not see how the clock wires detour on Metal4 and Metal5 around the
-# macros. The new cells stand over others until the repair session legalises them.
-#
-# Each register and macro clock pin's offset, its extracted clk arrival less its estimated one,
-# is read first, in func and in shift (test_mode at 1), while every net still fits its extracted
-# parasitics. The balancing then estimates after each change and adds the offsets.
+# Split any clock net still over the fanout or spread limit and balance the leaf trees again on
+# the routed arrivals, which the placement estimate misses by -0.23 to +0.37 ns because it does
+# not see the clock wires detour around the macros. Each clock pin's offset (extracted less
+# estimated arrival) is read first, in func and in shift, while every net still fits its
+# extracted parasitics. The new cells stand over others until the repair session legalises them.
 set routed_arrivals [dict create]
 foreach {mode value} {func 0 shift 1} {
   set_case_analysis $value [get_ports test_mode]

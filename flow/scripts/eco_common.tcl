@@ -81,8 +81,7 @@ proc eco_shift_hold {prefix} {
 
 # Delay each SRAM input pin whose hold slack, at either corner, is under the margin. The SRAM's
 # hold time is 0.83 ns at the slow corner, so a macro clock that routes later than its estimate
-# costs hold there first: in run r010 the second round's repair left A_DIN[31] of one macro at
-# +0.05 ns on its estimate and -0.080 ns at sign-off.
+# costs hold there first.
 proc eco_macro_hold {margin prefix} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -215,9 +214,8 @@ proc eco_limit_pins {} {
     }
   }
   # The SRAM's input slew limit is 0.476 ns at the typical corner and 0.38 at the fast one, which
-  # this session does not time; both hold where the slow slew stays under about 0.60 ns (run
-  # r008: 0.635 slow, 0.499 typical, 0.403 fast at one A_DIN pin). Pins over 0.55 ns at the slow
-  # corner count as over.
+  # this session does not time. Both hold while the slow slew stays under about 0.60 ns (an A_DIN
+  # pin at 0.635 slow is 0.499 typical and 0.403 fast), so pins over 0.55 ns slow count as over.
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -236,9 +234,8 @@ proc eco_limit_pins {} {
 }
 
 # Upsize the driver of each pin over a limit by two sizes of its own function (sg13g2_buf_1 to
-# sg13g2_buf_4), in up to three rounds. Unlike repair_design, this adds no buffer whose new wire
-# the placement estimate would time: such buffers gave 1.97 ns of slew once routed, in a trial
-# on run r008.
+# sg13g2_buf_4), in up to three rounds. Unlike repair_design, this adds no buffer, because a new
+# wire is timed on the placement estimate and can reach 1.97 ns of slew once routed.
 proc eco_upsize {} {
   set resized 0
   for {set round 1} {$round <= 3} {incr round} {
@@ -320,9 +317,9 @@ proc eco_route_changes {label drc_report unrouted} {
   eco_route_and_write $drc_report $unrouted $label
 }
 
-# Buffer each SRAM output whose load, on the extracted wires, is over the given share of the
-# SRAM's 0.064 pF limit: a buffer beside the pin takes the long wire. In run r011 A_DOUT[5] of one
-# south macro drove a repair buffer 190 um away through a detour, 0.067 pF at the slow corner.
+# Buffer each SRAM output whose load on the extracted wires is over the given share of the SRAM's
+# 0.064 pF limit, so that a buffer beside the pin takes the long wire. A repair buffer 190 um away
+# through a detour already loads an A_DOUT pin with 0.067 pF at the slow corner.
 proc eco_macro_outputs {limit prefix} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -356,9 +353,8 @@ proc eco_macro_outputs {limit prefix} {
 }
 
 # Step down the delay cells ahead of each clock root mux's clk input while that lowers the skew
-# of every clk sink in shift, on the extracted arrivals. The muxed registers are those that clk
-# reaches only in shift; the tree step aims them 0.12 ns ahead of the core's latest register on
-# the placement estimate, which missed by 0.19 ns in run r011.
+# of every clk sink in shift, on the extracted arrivals. The tree step aims the muxed registers
+# 0.12 ns ahead of the core's latest on the placement estimate, which can miss by 0.19 ns.
 proc eco_shift_sinks {} {
   set sinks [dict create]
   foreach {mode value} {func 0 shift 1} {

@@ -28,9 +28,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 report_worst_slack -max -digits 3
 
-# Delay each SRAM input short of the hold margin beside its pin: the SRAM clock pins are balanced
-# only CLOCK_MACRO_LEAD ahead of the registers. Then delay each register pin that misses hold in
-# shift or capture.
+# Delay each SRAM input short of the hold margin beside its pin, because the SRAM clock pins lead
+# the registers by only CLOCK_MACRO_LEAD. Then delay each register pin that misses hold in shift
+# or capture.
 puts "eco: [eco_macro_hold $::env(ECO_MACRO_HOLD_MARGIN) eco_macro_hold] SRAM input delay cells"
 puts "eco: [eco_shift_hold eco_hold] test mode hold delay cells"
 
@@ -46,7 +46,7 @@ lassign [eco_changes] cells changed
 puts "eco: [llength $cells] cells new, resized or moved, $changed nets changed"
 
 # Unroute every net and route the whole design again, globally and then in detail. The clock
-# session's new nets carry no route guide, which an incremental global route did not add, and
+# session's new nets carry no route guide, which an incremental global route does not add, and
 # in a fresh session the router reads some stored paths at the SRAM pins back as diagonal wires
 # and stops (DRT-1010).
 foreach net [$block getNets] {

@@ -1,10 +1,8 @@
 # Second repair round on the routed database
 
-# The first round routes the whole design again, which moves wires, the clock's too, after its
-# repairs: in run r008 that left one hold miss of -0.093 ns at a macro data pin, 38 slew and 5
-# capacitance misses. This round times the first round's extracted result, repairs slew,
-# capacitance and hold (shift's too) with the setup margin kept, and routes again only the nets
-# that it changed.
+# The first round routes the whole design again after its repairs, which moves wires (the clock's
+# too) and can leave hold, slew and capacitance misses. This round repairs them on the first
+# round's extracted result and routes again only the nets that it changed.
 source $::env(FLOW_SCRIPTS)/eco_load.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 eco_snapshot
@@ -16,9 +14,9 @@ report_worst_slack -min -digits 3
 remove_fillers
 global_route -start_incremental
 
-# Repair setup by sizing alone while every net still has its extracted parasitics. A new buffer
-# would be timed on the placement estimate. In run r013 the first round's reroute left one path
-# at -0.115 ns, a sg13g2_nor3_1 driving 0.067 pF, and this round did not look at setup.
+# Repair setup by sizing alone while every net still has its extracted parasitics, because a new
+# buffer would be timed on the placement estimate. The first round's reroute can leave a setup
+# miss, such as a sg13g2_nor3_1 driving 0.067 pF.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp
 puts "eco2: after setup sizing"

@@ -1,12 +1,9 @@
 # Last repair round on the routed database
 
-# The second round repairs on its extracted timing and then routes the nets that it changed, so
-# that its own route can leave a pin just over a limit or an antenna: in run r014 one buffer
-# drove 0.304 pF against 0.3, a hold delay cell left an SRAM input at 0.395 ns of slew at the
-# fast corner against 0.38, and one net kept an antenna ratio of 559. This round times the
-# second round's extracted result and mends only such pins. A capacitance margin of 5%, held as a
-# limit on the whole design, flagged 209 drivers whose own Liberty limits lie well above 0.3 pF,
-# so none is kept.
+# The second round routes the nets that it changed after its repairs, so its own route can leave
+# a pin just over a limit, or an antenna. This round mends only such pins on the second round's
+# extracted result. It keeps no capacitance margin, because a 5% margin on the whole design flags
+# 209 drivers whose own Liberty limits lie well above 0.3 pF.
 source $::env(FLOW_SCRIPTS)/eco_load.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 eco_snapshot
@@ -21,9 +18,8 @@ global_route -start_incremental
 # upsize the drivers of pins over a slew or capacitance limit
 puts "eco3: [eco_upsize] drivers upsized"
 
-# Buffer each SRAM input still over its slew limit beside its pin, since its driver has no larger
-# size: in run r014 a sg13g2_buf_16 wire repeater left A_DIN[19] of one SRAM at 0.395 ns at the
-# fast corner (0.559 ns at the slow one).
+# Buffer each SRAM input still over its slew limit beside its pin, because its driver can already
+# be the largest size (a sg13g2_buf_16 wire repeater).
 set count 0
 foreach name [eco_limit_pins] {
   set pin [get_pins $name]

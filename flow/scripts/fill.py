@@ -151,8 +151,8 @@ bars = (bars - wide) + (wide & bar_columns)
 bars = bars.sized(-um(0.5)).sized(um(0.5)).with_area(um(1.0) * um(1.0), None, False)
 
 # Drop the bars that still break the filler width (1.0 um) or space (0.42 um) rules against the
-# bars and the fill cells' squares: where a strip follows the seal ring's 45-degree corners, and
-# where two bars meet at a corner (run r010: AFil.a1 5 markers, AFil.b 1).
+# bars and the fill cells' squares, which happens where a strip follows the seal ring's 45-degree
+# corners and where two bars meet at a corner.
 squares = pya.Region(top.begin_shapes_rec(layout.layer(1, 22)))
 activ_filler = (bars + squares).merged()
 bad = activ_filler.width_check(um(1.0)).polygons(1) + activ_filler.space_check(um(0.42)).polygons(1)
@@ -165,7 +165,7 @@ say(f"Activ bars {bars.count()} shapes, {bars.area() * dbu * dbu / 1e6:.3f} mm2"
 # Set the metal fill layers, spacing to drawn metal and minimum width
 # Pieces are cut 0.25 um larger on every side than they end, so that each rectangle of a piece can
 # be shrunk on its own, which leaves every gap at 0.5 um or more and removes the narrow necks that
-# broke the filler width and space rules (run r008). Metal2 takes pieces down to the kit's 1 um
+# break the filler width and space rules. Metal2 takes pieces down to the kit's 1 um
 # minimum, because its free area between routes is narrow.
 shrink = 0.25
 metal_layers = [

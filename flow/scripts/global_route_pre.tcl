@@ -14,5 +14,5 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Leave the record ports out of repair here. With the slow and fast corners loaded together, the
 # forwarded out_clk takes one corner's latency against the other's data, which shows them 2.6 ns
 # short of hold and stalls hold repair on them. Their hold delays are added after the tree, and
-# sign-off times them one corner at a time (1.20 ns of hold slack at slow in run r006).
+# sign-off times them one corner at a time (1.20 ns of hold slack at the slow corner).
 set_false_path -to [get_ports {out_data[*] out_valid out_first}]

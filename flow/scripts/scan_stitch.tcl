@@ -203,11 +203,11 @@ close $chain_file
 puts "Lockup latches: $latches"
 global_connect
 
-# Buffer the scan enable as a tree of halves: the loads are cut at the median of their longer
+# Buffer the scan enable as a tree of halves. The loads are cut at the median of their longer
 # spread until at most 8 remain, each such group gets a buffer at its centre, and each cut a
 # buffer between the centres of its two halves. A wire of over 600 um between two buffers gets
-# repeaters along it. (Groups taken in strip order, as the chains are, left the top levels as
-# stars across the die: 4.05 ns of slew and a fanout buffer on wires of 1.7 mm in run r008.)
+# repeaters along it. Groups in strip order, as the chains take them, would leave the top levels
+# as stars across the die.
 set ::se_master [[ord::get_db] findMaster sg13g2_buf_4]
 set ::se_count 0
 set ::se_repeat 600.0

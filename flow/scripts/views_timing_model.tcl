@@ -1,7 +1,7 @@
 # Timing model of the chip at one corner
 
-# Load exactly one corner per session. With several corners loaded, the model of the fast corner
-# came out with the delays of the slow one.
+# Load one corner per session, because with several corners loaded the model of the fast corner
+# comes out with the delays of the slow one.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
