@@ -188,3 +188,23 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - clean but the kit's ``Pad.fR``; LVS passes
      -
      - skew 0.668 ns (own check); electrical, antennas and clock pins met; r015, a trial of the last round, was stopped before its route
+   * - :doc:`r017_skew_budget_trial`
+     - 2026-12-26
+     - r016's stages to placement, then the clock tree to GDS at 589d24e and 7bc6b90; timing and crossings only
+     - +0.409
+     - 0
+     - +0.049
+     - 0
+     - not run
+     -
+     - SRAMs 0.1 ns ahead, late branches forward: skew 0.474 ns (func), 0.479 ns (shift and capture); 696 SRAM input delay cells
+   * - :doc:`r018_release_1_1`
+     - 2026-12-26
+     - ``make signoff --record`` from a clean checkout of 7bc6b90 (release 1.1), every check to its end
+     - +0.409
+     - 0
+     - +0.049
+     - 0
+     - clean but the kit's ``Pad.fR``; LVS passes
+     - 0.717
+     - SIGNOFF OPEN, routing ``top_layer`` alone; skew 0.474 ns (func), 0.479 ns (shift and capture); every own check passes
