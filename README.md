@@ -30,9 +30,9 @@ cycle is timed as the `capture` mode. A following sign-off of the same database 
 run, since its bars allow nothing open. The hand-off views, the pad table and the power figures
 come from r018's database.
 
-The commits after 7bc6b90 change only comments in the flow scripts, the documents and the
-records, so the flow of this commit builds the same layout as r018, but its stage hashes differ
-and a build rebuilds from the clock tree on.
+The commits after 7bc6b90 change only comments in the flow scripts (compared with the comment
+lines stripped), the documents and the records. The stage inputs still differ in content, so a
+build of this commit starts again from synthesis. That build has not been run.
 
 ## Targets and results
 
