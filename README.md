@@ -153,7 +153,7 @@ The test command, which CI runs, is
 It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants`, the model
 tests in `tests/` (pytest, with the switching simulation in ngspice), the flow through detailed
 placement, the floorplan check `scripts/check_floorplan.py` (and its failure on a bad case), and
-the early sign-off of the placed database. It took 10 min 10 s at 4 threads in a clean clone of commit 93c24eb.
+the early sign-off of the placed database. It took 9 min 45 s at 4 threads in a clean clone of commit 559607c.
 
 `make` builds the chip to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching, the clock trunk and tree, global and
