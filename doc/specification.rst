@@ -324,8 +324,8 @@ register arrival, the target to which the tree step balances every leaf tree.
 On the routed tree of run r018 the skew was 0.474 ns in ``func`` and ``bist`` and 0.479 ns in
 ``shift`` and ``capture`` at the slow corner. The registers spread from 2.826 to 3.300 ns, and
 0.121 ns of that is one slew-split register in the alley beside its SRAM, whose buffer adds a
-stage. The SRAM clock pins lie inside the spread (2.825 to 2.972 ns), and the ``in_clk`` branch
-of test mode reaches 0.006 ns below it.
+stage. The SRAM clock pins (2.825 to 2.972 ns) lie inside the spread but for 0.001 ns, and the
+``in_clk`` branch of test mode reaches 0.006 ns below it.
 
 The SRAM advance buys hold at the SRAM inputs and costs setup on the SRAM read paths. With the
 macros 0.3 ns ahead (run r016), the read paths had 1.0 to 1.8 ns of setup slack at the slow
