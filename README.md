@@ -32,7 +32,10 @@ come from r018's database.
 
 The commits after 7bc6b90 change only comments in the flow scripts (compared with the comment
 lines stripped), the documents and the records. The stage inputs still differ in content, so a
-build of this commit starts again from synthesis. That build has not been run.
+build of this commit starts again from synthesis. `make final NUM_CORES=8` from a clean checkout
+of 44d94dd, whose flow is that of this commit, took 64 min and wrote a final DEF and netlist equal
+to r018's but for their comment lines, and `signoff run --only timing` on it read r018's setup
+(+0.409 ns) and hold (+0.049 ns). Its decks and own checks were not run.
 
 ## Targets and results
 
