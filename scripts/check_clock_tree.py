@@ -76,11 +76,16 @@ def run_session(job):
 def read_arrivals(path):
     header = {}
     sinks = []
+    spare_outputs = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
             if fields[0] in ("parasitics", "period") and len(fields) == 2:
                 header[fields[0]] = fields[1]
+            elif fields[0] == "spares" and len(fields) == 3 and fields[1].isdigit() and fields[2].isdigit():
+                header["spares"] = (int(fields[1]), int(fields[2]))
+            elif fields[0] == "spare_output" and len(fields) == 4 and fields[3].isdigit():
+                spare_outputs.append((fields[1], fields[2], int(fields[3])))
             elif fields[0] == "sink" and len(fields) == 6:
                 kind, pin, nominal, derated, others = fields[1:]
                 try:
@@ -91,9 +96,10 @@ def read_arrivals(path):
                 sinks.append((kind, pin, nominal, derated, others))
             else:
                 stop(f"{path}:{number}: cannot read {line.strip()}")
-    for key in ("parasitics", "period"):
+    for key in ("parasitics", "period", "spares"):
         if key not in header:
             stop(f"{path} has no {key} line")
+    header["spare_outputs"] = spare_outputs
     return header, sinks
 
 
@@ -154,6 +160,16 @@ def main():
         for mode, corner, output, note in pool.map(run_session, jobs):
             print(f"  {mode} {corner}: {'done' if output else note}")
             results[(mode, corner)] = (output, note)
+
+    # Judge the spare cells once, from the first session, because every session reads the same design.
+    first = next((output for output, _ in results.values() if output), None)
+    if first:
+        header, _ = read_arrivals(first)
+        cells, registers = header["spares"]
+        print(f"check_clock_tree: {cells} spare instances left out, {registers} of them registers")
+        for pin, net, loads in header["spare_outputs"][:10]:
+            print(f"    {pin} drives {net} ({loads} loads)")
+        check(not header["spare_outputs"], f"{len(header['spare_outputs'])} spare output pins connected to a net")
 
     # judge each mode and corner
     table = []

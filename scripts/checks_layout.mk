@@ -1,7 +1,7 @@
 # Own layout and clock checks
 
-LAYOUT_STAGES := build/newburgh
-LAYOUT_SCRATCH := build/layoutchecks
+LAYOUT_STAGES := $(CHECK_BUILD)
+LAYOUT_SCRATCH := $(CHECK_SCRATCH)/layoutchecks
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 LAYOUT_CHECKS := layout-floorplan layout-clock-tree layout-clock-gating layout-topmetal2
@@ -9,13 +9,13 @@ LAYOUT_CHECKS := layout-floorplan layout-clock-tree layout-clock-gating layout-t
 
 # utilization, outline, macro rows and pin sides of the finished layout
 layout-floorplan:
-	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_STAGES)/final.odb flow/config.mk
+	openroad -python -exit scripts/check_floorplan.py $(LAYOUT_STAGES)/final.odb $(CHECK_CONFIG)
 
 # insertion and skew of clk in every mode and corner
 layout-clock-tree:
 	@mkdir -p $(LAYOUT_SCRATCH)
-	python3 scripts/check_clock_tree.py --stage-dir $(LAYOUT_STAGES) --sdc-dir flow/sdc \
-		--spef-dir build/signoff/newburgh/parasitics --scratch $(LAYOUT_SCRATCH)/clock_tree --jobs 4
+	python3 scripts/check_clock_tree.py --stage-dir $(LAYOUT_STAGES) --sdc-dir $(CHECK_SDC) \
+		--spef-dir $(CHECK_SIGNOFF)/parasitics --scratch $(LAYOUT_SCRATCH)/clock_tree --jobs 4
 
 # Read the final netlist once the layout is finished, and the synthesized one before that.
 layout-clock-gating:
@@ -44,3 +44,11 @@ layout-topmetal2:
 			|| { echo "layout-topmetal2: FAIL writing the DEF, see $(LAYOUT_SCRATCH)/floorplan_def.log"; exit 1; }; \
 		$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(LAYOUT_SCRATCH)/floorplan.def --top newburgh_chip; \
 	fi
+
+# Revision tie pairs of the ECO, which release 1.1 does not have
+LAYOUT_CHECKS_ECO := layout-revision-ties
+REVISION_VALUE ?= 0x0102
+.PHONY: $(LAYOUT_CHECKS_ECO)
+
+layout-revision-ties:
+	python3 scripts/check_revision_ties.py $(LAYOUT_STAGES)/final.def --value $(REVISION_VALUE)

@@ -50,14 +50,37 @@ if {[llength $clock] != 1} {
 set fall_time [expr {[lindex [$clock waveform] 1] * 1e9}]
 puts $output "period\t[$clock period]"
 
+# set the spare cells aside and list every output pin of theirs that is connected
+set spare_cells 0
+set spare_registers 0
+foreach cell [get_cells -quiet spare_*] {
+  incr spare_cells
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    # An open output gives the name NULL rather than an empty list.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    puts $output "spare_output\t[get_full_name $pin]\t[get_full_name $net]\t$loads"
+  }
+}
+
 # collect every register clock pin and the macro clock pins
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set cell [get_cells -of_objects $pin]
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spare_registers
+    continue
+  }
+  set master [get_property $cell ref_name]
   if {![string match *lgcp* $master] && $master ne $::env(CLOCK_MACRO)} {
     lappend sinks [list register $pin]
   }
 }
+puts $output "spares\t$spare_cells\t$spare_registers"
 foreach cell [get_cells -quiet -filter "ref_name == $::env(CLOCK_MACRO)" *] {
   foreach name {A_CLK A_BIST_CLK} {
     lappend sinks [list macro [get_pins [get_full_name $cell]/$name]]

@@ -107,8 +107,10 @@ def choose_netlist(options, work):
     return netlist, spef, origin
 
 
-def bench_sources():
-    design = json.loads((ROOT / "design.json").read_text())
+def bench_sources(design_path):
+    if not design_path.is_file():
+        raise CheckError(f"{design_path} is missing")
+    design = json.loads(design_path.read_text())
     bench = design.get("bench") or {}
     if bench.get("top") != "newburgh_tb" or not bench.get("files"):
         raise CheckError("design.json names no bench newburgh_tb")
@@ -119,13 +121,13 @@ def bench_sources():
     return files, bench.get("timescale", "1ns/1ps")
 
 
-def build_simulation(netlist, work):
+def build_simulation(netlist, work, design_path):
     models = work / "cells.v"
     count = write_cell_models(LIBERTY[0], models, work / "cells.log")
     say(f"{count} cell models from {LIBERTY[0].name}")
     wrapper = work / "power_ratios_top.sv"
     wrapper.write_text(WRAPPER)
-    bench_files, timescale = bench_sources()
+    bench_files, timescale = bench_sources(design_path)
     sources = [str(path) for path in bench_files] + [str(netlist), str(models)] + [str(path) for path in MACRO_MODELS]
     sources.append(str(wrapper))
     for path in MACRO_MODELS:
@@ -403,7 +405,7 @@ def check(options):
 
     # find each window in the bench, then dump it
     else:
-        binary = build_simulation(netlist, work)
+        binary = build_simulation(netlist, work, Path(options.design))
         for test, figure, _ in LOADS:
             run_dir = work / test
             window = simulate(binary, test, figure, run_dir)
@@ -463,6 +465,7 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "newburgh"), help="flow results with final.v")
     parser.add_argument("--signoff", default=str(ROOT / "build" / "signoff" / "newburgh"),
                         help="sign-off results with the typical parasitics")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description with the bench files")
     parser.add_argument("--netlist", help="gate-level netlist, in place of the one chosen from the build")
     parser.add_argument("--spef", help="parasitics of that netlist at the typical corner")
     parser.add_argument("--macros", type=int, default=MACRO_COUNT, help="macro instances that the netlist must hold")

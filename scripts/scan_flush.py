@@ -107,6 +107,30 @@ def read_cell_pins(liberty):
     return directions, kinds
 
 
+def set_spares_aside(cells, pins, directions):
+    # take the spare cells out of the netlist, and report any output pin of theirs on a net
+    spares = sorted(name for name in cells if name.startswith("spare_"))
+    loads = {}
+    for name, cell in cells.items():
+        if name.startswith("spare_"):
+            continue
+        for pin, net in pins[name].items():
+            if directions.get(cell, {}).get(pin) != "output":
+                loads[net] = loads.get(net, 0) + 1
+    driving = []
+    for name in spares:
+        cell = cells[name]
+        if cell not in directions:
+            raise CheckError(f"spare {name} is a {cell}, which the Liberty does not describe")
+        for pin, net in pins[name].items():
+            if directions[cell].get(pin) == "output":
+                driving.append((name, pin, net, loads.get(net, 0)))
+    for name in spares:
+        del cells[name]
+        del pins[name]
+    return spares, driving
+
+
 def trace_scan_enable(cells, pins, ports, aliases, directions, kinds):
     # index the drivers of every net
     drivers = {}
@@ -301,16 +325,26 @@ def check(options):
             raise CheckError(str(error))
     say(f"chains from {chain_file}, netlist {netlist}")
 
-    # compare the chain file with the netlist
+    # set the spare cells aside, none of which may drive a net
     chains = read_chains(chain_file)
     instances, pins, ports, aliases = read_netlist(netlist)
+    directions, kinds = read_cell_pins(LIBERTY)
+    spares, driving = set_spares_aside(instances, pins, directions)
+    say(f"{len(spares)} spare instances left out")
+    for name, pin, net, loads in driving[:10]:
+        say(f"FAIL spare {name} pin {pin} drives {net} ({loads} loads)")
+    if driving:
+        raise CheckError(f"{len(driving)} spare output pins are connected to a net")
+
+    # compare the chain file with the netlist
     lengths = []
     for chain in range(CHAIN_COUNT):
         flops = 0
         for kind, name in chains[chain]:
             cell = instances.get(name)
             if cell is None:
-                raise CheckError(f"chain {chain}: {name} is not in the netlist")
+                found = "is a spare cell" if name.startswith("spare_") else "is not in the netlist"
+                raise CheckError(f"chain {chain}: {name} {found}")
             if kind == "flop" and not cell.startswith("sg13g2_sdf"):
                 raise CheckError(f"chain {chain}: {name} is a {cell}, not a scan flop")
             flops += kind == "flop"
@@ -327,7 +361,6 @@ def check(options):
 
     # Prove that every SCE follows scan_en, which the hold cut to the D pins in the shift constraints
     # relies on. The simulation below drives scan_en high and would miss a gate that passes it.
-    directions, kinds = read_cell_pins(LIBERTY)
     trace_scan_enable(instances, pins, ports, aliases, directions, kinds)
     if options.trace_only:
         say("PASS scan enable tree")

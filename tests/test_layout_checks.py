@@ -36,6 +36,26 @@ def test_clock_tree_passes_balanced_sinks(tmp_path):
     assert "check_clock_tree: 0 failed" in result.stdout
 
 
+def spare_clock_tree(top, tmp_path):
+    return run(["scripts/check_clock_tree.py", "--netlist", f"{CASES}/clock_spares.v", "--top", top,
+                "--sdc-dir", f"{CASES}/clock_skew", "--mode", "func", "--macro-pins", "0",
+                "--scratch", str(tmp_path)])
+
+
+def test_clock_tree_leaves_out_open_spares(tmp_path):
+    result = spare_clock_tree("clock_spares_open", tmp_path)
+    assert result.returncode == 0
+    assert "2 spare instances left out, 1 of them registers" in result.stdout
+    assert "2 registers: 2 on clk, 0 on other clocks, 0 on none" in result.stdout
+
+
+def test_clock_tree_fails_on_driving_spare(tmp_path):
+    result = spare_clock_tree("clock_spare_driving", tmp_path)
+    assert result.returncode == 1
+    assert "spare_nand2_0/Y drives spare_out (1 loads)" in result.stdout
+    assert "FAIL  1 spare output pins connected to a net" in result.stdout
+
+
 def test_clock_tree_fails_without_constraints(tmp_path):
     result = run(["scripts/check_clock_tree.py", "--netlist", f"{CASES}/clock_skew/netlist.v",
                   "--sdc-dir", str(tmp_path), "--mode", "func", "--scratch", str(tmp_path)])
@@ -94,3 +114,26 @@ def test_topmetal2_fails_without_layer(tmp_path):
     result = run(["scripts/check_topmetal2.py", str(path)])
     assert result.returncode == 1
     assert "no TopMetal2" in result.stdout
+
+
+def revision_ties(case):
+    return run(["scripts/check_revision_ties.py", f"{CASES}/{case}", "--value", "0x0102"])
+
+
+def test_revision_ties_pass_side_by_side():
+    result = revision_ties("revision_ties_good.def")
+    assert result.returncode == 0
+    assert "16 of 16 pairs side by side, value 0x0102" in result.stdout
+
+
+def test_revision_ties_fail_on_pair_apart():
+    result = revision_ties("revision_ties_apart.def")
+    assert result.returncode == 1
+    assert "FAIL bit 5: u_drive and u_other are 21.12 um apart, at most 5.0 um" in result.stdout
+
+
+def test_revision_ties_fail_on_missing_pair():
+    result = revision_ties("revision_ties_missing.def")
+    assert result.returncode == 1
+    assert "FAIL bit 12: no tie pair" in result.stdout
+    assert "15 of 16 pairs side by side" in result.stdout

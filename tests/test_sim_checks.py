@@ -70,6 +70,22 @@ def test_scan_finds_wrong_length(tmp_path):
     assert "the chains hold 11" in output
 
 
+def test_scan_leaves_out_open_spares(tmp_path):
+    code, output = run_check("scan_flush.py", "--chains", CASES / "scan_flush_small_chains.txt",
+                             "--netlist", CASES / "scan_flush_spares_open.v", "--macros", 0, "--work", tmp_path,
+                             "--trace-only")
+    assert code == 0
+    assert "3 spare instances left out" in output
+    assert "PASS scan enable tree" in output
+
+
+def test_scan_finds_driving_spare(tmp_path):
+    code, output = scan(tmp_path, "scan_flush_small_chains.txt", "scan_flush_spare_driving.v")
+    assert code == 1
+    assert "FAIL spare spare_inv_0 pin Y drives spare_out (1 loads)" in output
+    assert "shifting" not in output
+
+
 def test_scan_fails_without_chains(tmp_path):
     code, output = run_check("scan_flush.py", "--build", tmp_path, "--work", tmp_path / "work")
     assert code == 1
@@ -91,7 +107,7 @@ def test_power_fails_without_netlist(tmp_path):
     assert "missing.v is missing" in output
 
 
-@pytest.mark.parametrize("script", ["reset_xcheck.py", "scan_flush.py", "power_ratios.py"])
+@pytest.mark.parametrize("script", ["reset_xcheck.py", "scan_flush.py", "power_ratios.py", "check_revision_ties.py"])
 def test_scripts_have_help(script):
     code, output = run_check(script, "--help")
     assert code == 0
