@@ -341,6 +341,22 @@ as 0.
      - 0x0000
      - bit 3b + c is set when the macro of bank b, column c failed its last
        BIST run
+   * - 0x0E
+     - ``OPTIONS``
+     - read, write
+     - 0x0000
+     - bit 0 ``JUMP_OFF``: while the working set's bit is 1, no jump is
+       flagged (release 1.2)
+   * - 0x0F
+     - ``REVISION``
+     - read
+     - 0x0102
+     - layout revision, bits 15 to 8 major and bits 7 to 0 minor (release
+       1.2)
+
+``OPTIONS`` and ``REVISION`` are new in release 1.2. Releases 1.0 and 1.1 have
+no register at 0x0E and 0x0F, so both read 0 there as unused addresses. A
+``REVISION`` of 0 therefore tells you that the chip is release 1.1 or older.
 
 A frame error or a lost sample is counted within 200 ns of the second beat of
 its sample.
@@ -348,15 +364,28 @@ its sample.
 Settings
 ~~~~~~~~
 
-``READS``, ``PIXELS``, ``SATURATION``, ``RN``, ``SN`` and ``VG`` are settings.
-A write changes only the value that you read back. Writing ``COMMIT`` bit 0 as
-1 copies all six into the working set at the next ``in_ramp`` sample that is
+``READS``, ``PIXELS``, ``SATURATION``, ``RN``, ``SN``, ``VG`` and ``OPTIONS``
+are settings. A write changes only the value that you read back. Writing
+``COMMIT`` bit 0 as 1 copies all of them into the working set at the next ``in_ramp`` sample that is
 accepted, and that sample is the first to use them. Samples that entered the
 pipeline before it keep the old set to the end of the pipeline. A setting
 written after the commit and before that ramp start joins the same commit. On
 commit, ``READS`` below 2 is taken as 2 and above ``MAX_READS`` as
 ``MAX_READS``, and ``PIXELS`` below 8 is taken as 8 and above 4096 as 4096. The reset values form the
 first working set.
+
+Calibration ramps
+~~~~~~~~~~~~~~~~~
+
+Darks and flats are fitted without the jump test, because bright flats show
+false jumps that bias the gain estimate. Set ``OPTIONS`` bit 0 (``JUMP_OFF``)
+and commit it before the calibration ramp. While the working set's
+``JUMP_OFF`` is 1 the jump test never flags a jump, so each pixel's record
+holds at most one segment and its ``jumps`` field is 0. A pixel whose read 0
+or read 1 saturates has no segment, as with the jump test on. Every other case of the state
+update is unchanged, and a saturated read still folds the segment and ends
+the pixel's fit. Clear the bit and commit again before science ramps. The soft resets keep the
+working set and a waiting commit, so ``JUMP_OFF`` stays in force across them.
 
 Soft resets
 ~~~~~~~~~~~
@@ -394,6 +423,18 @@ Requests that meet
    * - a write that clears ``FRAME_ERRORS`` or ``LOST`` in the cycle of an
        increment
      - the counter reads 0 afterwards; the clear wins
+   * - ``OPTIONS`` written mid-ramp
+     - the ramp in progress keeps its ``JUMP_OFF`` to its last read; the new
+       value applies after a commit, from the next ramp start
+   * - a commit that changes ``JUMP_OFF`` while a commit waits
+     - one commit, which takes ``OPTIONS`` as written before the ramp start
+       that takes it; samples already in the pipeline keep the old value
+   * - a write to ``REVISION``
+     - ignored; ``REVISION`` still reads 0x0102
+   * - a setting written in the cycle of the ramp start that takes a waiting
+       commit
+     - the working set takes the value from before the write; the new value
+       waits for the next commit
 
 Resets
 ------

@@ -278,8 +278,9 @@ The root clock gates sit in the core just inside the ``clk`` pad. One gates
 the update pipeline, segment close and formatter, one each bank's six macro
 clock pins, and one the BIST controller. The FIFO read side, issue, registers
 and the gate enables run on the ungated branch. Leaf clock gates from
-synthesis sit under these for every register group with an enable, the bank
-capture (t2) and write (t7) registers among them. A bank's macro gate is open
+synthesis sit under these for every register group of four or more flops that
+shares an enable (``CLOCK_GATE_MIN_FLOPS``), the bank capture (t2) and write
+(t7) registers among them. A smaller group keeps its value through a hold mux. A bank's macro gate is open
 at its read and write edges (t1, t8), on every cycle of a BIST run, and for
 one edge before and one after each change of ``A_BIST_EN``, with both macro
 enables low at those two edges. ``A_MEN`` and ``A_BIST_MEN`` are high only in
@@ -549,3 +550,132 @@ and no inverter. You can run the trace alone with ``python3 scripts/scan_flush.p
 The flow's global routing step adds one more false path, to the record ports
 (``flow/scripts/global_route_pre.tcl``). Sign-off and the hand-off constraints start from the mode
 files and never see it.
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds the ``OPTIONS`` and ``REVISION`` registers of the interface as a functional ECO
+of release 1.1's final database. The RTL, testbench and flow scripts of release 1.1 stay as they
+are, so ``make`` still builds that database. ``eco/rtl.patch`` and ``eco/tb.patch`` hold the
+change, ``make`` applies them to a copy in ``build/newburgh_eco/src``, and the stages of
+``flow/eco_change.mk`` carry the change into the layout. ``signoff/newburgh_eco.toml`` signs the
+result off against the same limits, with a ``[frozen]`` table and its own goals.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - new flops
+   * - ``rfp_registers``
+     - ``OPTIONS`` bit 0 (``setting_jump_off``) and the read mux rows of 0x0E and 0x0F; the
+       ``rfp_revision`` wrapper holds the 16 tie pairs of ``REVISION``
+     - 1
+   * - ``rfp_issue``
+     - ``working_jump_off`` joins the working set at the ramp start that takes the commit
+     - 1
+   * - ``rfp_update``
+     - ``jump_off3`` is copied with ``rn3``, ``sn3`` and ``vg3`` when a read-0 sample enters t3,
+       and ``test4`` takes ``test3 && !jump_off3``
+     - 1
+   * - ``rfp_spi_slave``
+     - no RTL change, but the inputs of its 16 ``read_hold`` registers are copied, because the
+       read mux in front of them changed
+     - 0
+
+``JUMP_OFF`` enters the jump decision at the D input of ``test4``. In run r018 that path had
++8.791 ns of setup slack and +0.389 ns of hold slack at the slow corner in ``func``, against
++2.427 ns at ``jump6``, where the margins' signs are registered. Gating ``test4`` keeps the new
+gate off the long path through the margin adders, and because ``test5`` is the only use of
+``test4``, a 0 there means that no jump is flagged while every other case of the state update
+is unchanged. A ramp's samples keep the value that ``jump_off3`` took at their read-0 sample,
+so a commit reaches only ramps that start after it.
+
+The working set, ``working_jump_off`` among it, and a waiting commit are cleared by the chip
+reset only, as before. Neither soft reset touches them, so a calibration ramp that starts after
+a ``PIPELINE_RESET`` or an ``INPUT_RESET`` still runs with the jump test off. ``jump_off3`` has
+no reset and is loaded again by the read-0 sample that every accepted ramp starts with.
+
+``OPTIONS`` crosses from the SPI side as the other settings do. The SPI slave's write request
+crosses into ``clk`` as a synchronized toggle, the register is written in the ``clk`` domain,
+and the commit copies it into the working set in ``rfp_issue``. ``jump_off3`` runs on the
+pipeline's gated clock under the same enable as ``vg3``, so the change adds no crossing and no
+timing exception.
+
+Cone copy
+~~~~~~~~~
+
+No tool computes a functional patch. ``flow/scripts/eco_cones.py`` reads release 1.1's
+synthesized netlist and that of the patched copy, made with the same synthesis settings, and
+simulates the cone in front of every register, SRAM and pad input
+under 8,192 random patterns of the cone's inputs (register outputs by name, constants, the
+revision ties). Cones whose values differ, and the inputs of new registers, are the changed
+ones. Comparing values rather than gates is needed because the two syntheses map equal logic to
+different gates. The comparison gives 20 changed register inputs: the three new flops, the 16
+``read_hold`` registers and ``test4``. ``flow/scripts/eco_edit.tcl`` copies their cones into the
+database, 212 gates after the 102 buffers of technology mapping are left out (the release's
+floorplan step removes those too), moves each changed register input onto its new cone, and
+sweeps the gates left without a load, 121 in the run of the change plan. Gates that had no
+load in the release, such as the tree's 294 dummy clock loads, are kept. Register names match
+between the netlists, and gate and net names do not.
+
+``setting_jump_off`` is a group of one flop with its own enable, so synthesis gives it a hold
+mux rather than a clock gate, and that mux is part of its copied cone. The cone step stops with
+an error on any new leaf clock gate, which the edit does not create. New flops take the scan flop
+of the release. Each takes its clock and reset from a release register that shares both in the
+patched netlist, so it joins the leaf net of its own clock
+gate, and is placed beside that register. ``jump_off3`` has no reset and takes a tie-high cell
+of its own, as the release's registers without a reset do. The new flops are stitched into the
+three shortest scan chains after the nearest release register there, which makes the four
+chains 956 flops each.
+
+Revision
+~~~~~~~~
+
+``rfp_revision`` places a kit tie cell for each bit (``u_drive``, its value in 0x0102) and a
+tie of the other value (``u_other``, output open) in the same generate block, both with
+``(* keep *)``. A named step of the edit script places each pair side by side on one row,
+beside the ``read_hold`` register that captures its bit, fixed and ``dont_touch``, and the sweep
+skips them. All 16 read mux bits of 0x0F are copied, because they read the ties. Thirteen of
+the bits read 0 both before and after, so a copy of changed functions alone would keep release
+1.1's mux without a tie on it. To change bit N later as a metal-only fix, move the bit's net
+from ``u_drive``'s output to ``u_other``'s output on Metal1 and Metal2.
+``scripts/check_revision_ties.py`` fails where a bit's tie has no tie of the other value
+beside it.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the logic cells are added as spares, in groups of nine: ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1``, ``sg13g2_buf_1`` and a plain reset flop ``sg13g2_dfrbp_1``. Every spare is
+named ``spare_<group>_<kind>``. Its inputs, the flop's clock, reset and data included, are tied
+low by ``sg13g2_tielo`` cells named ``eco_spare_tie_*`` with at most eight pins each, and its
+outputs are open, so the clock tree gains no sink. The groups are shared out over five regions
+in proportion to their logic cells, a cell counting to the region of its nearest register:
+the update pipeline (update, segment close and issue), the north band, the south band, the
+registers and SPI (with the BIST controller), and the input and output units (input unit and
+formatter). Within a region each group sits at one of evenly spaced cells along a serpentine
+walk over 50 um squares. Spares are fixed and ``dont_touch``. The clock tree check and the scan
+flush leave them out, report how many, and fail on a spare whose output drives a net.
+
+Placement, routing and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edit removes the metal fill and the filler cells and places every new cell in a free
+site nearest to the middle of what it connects to, with every release cell fixed. It routes
+the changed nets by incremental global and detailed routing. The router can still move
+neighbouring wires and clock trunks, which release 1.1 balanced to 0.474 ns on its routed
+arrivals, so the own clock tree check on the ECO's database judges the tree against the
+0.6 ns limit. A repair round then extracts the edited database, lists the test modes' hold
+misses, and repairs slew, capacitance, setup and hold with every release cell held
+``dont_touch``, so that only new cells are sized and the repairs add buffers and delay cells.
+It routes what it changed, and the final stage adds fill and the seal ring as release 1.1's
+does.
+
+The spares and ties add about 0.1 points of utilization against the 52% target, and the
+copied cones stay on paths with more than 5 ns of setup slack. The sign-off configuration's
+goals bound the cells added, the setup and hold slack and the skew.
