@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -61,7 +61,7 @@
+@@ -61,10 +61,10 @@
        "+test=full_load",
        "+test=idle",
        "+test=quarter_rate",
@@ -8,7 +8,11 @@
 +      "+test=jumps,calibration",
        "+test=noise",
        "+test=frames",
-       "+test=resets",
+-      "+test=resets",
++      "+test=resets,calibration_resets",
+       "+test=bist",
+       "+test=registers",
+       "+test=random +seed=1",
 --- a/tb/newburgh_tb.sv
 +++ b/tb/newburgh_tb.sv
 @@ -18,6 +18,10 @@
@@ -77,7 +81,7 @@
      note("read and write of every register");
  
      // short and long SPI frames
-@@ -2237,6 +2259,207 @@
+@@ -2237,6 +2259,318 @@
      check_counters();
    endtask
  
@@ -282,10 +286,121 @@
 +      fail("model: the ramp with the reset working set should give 4096 records and 512 jumps");
 +  endtask
 +
++  // Cut a calibration ramp with a soft reset. With clear_jump_off set, OPTIONS is cleared and
++  // committed after the ramp start, to leave the commit waiting when the reset comes.
++  task automatic cut_calibration(int pixels, int reads, int bits, bit clear_jump_off);
++    release_flag = 0;
++    fork
++      begin
++        for (int r = 0; r < reads && !release_flag; r++)
++          send_frame(0, pixels, r, 1, r == 0);
++        send_filler_until_release(200.0);
++      end
++      begin
++        #(400.0);
++        if (clear_jump_off) begin
++          spi_write(ADDRESS_OPTIONS, 0);
++          spi_write(ADDRESS_COMMIT, 1);
++          check_register(ADDRESS_COMMIT, 1, "COMMIT after a commit in mid-ramp");
++        end
++        control_write(bits);
++        control_write(0);
++      end
++    join
++    drain();
++  endtask
++
++  // JUMP_OFF and a waiting commit across the soft resets
++  task automatic test_calibration_resets();
++    int pixels = 16;
++    int reads = 40;
++    int first_group;
++    int first_flags;
++    int bits;
++    int address;
++    string what;
++
++    // calibration ramp cut by a soft reset, then a ramp with no new commit
++    for (int step = 0; step < 3; step++) begin
++      bits = (step == 0) ? 2 : (step == 1) ? 1 : 3;
++      what = (bits == 2) ? "PIPELINE_RESET" : (bits == 1) ? "INPUT_RESET" : "both soft resets";
++      spi_write(ADDRESS_OPTIONS, 1);
++      configure(reads, pixels, 16'hFFFF, 100, 0, 0);
++      fill_calibration(pixels, reads, 0);
++      cut_calibration(pixels, reads, bits, 0);
++      check_status();
++      check_register(ADDRESS_OPTIONS, 1, $sformatf("OPTIONS after %s", what));
++      check_register(ADDRESS_COMMIT, 0, $sformatf("COMMIT after %s", what));
++
++      first_group = current_group + 1;
++      first_flags = jump_flags;
++      send_ramp(pixels, reads, RATE_FULL);
++      drain();
++      note($sformatf("calibration ramp cut by %s, next ramp without a commit: %0d records, %0d jumps", what,
++                     group_received[first_group], group_jumps[first_group]));
++      if (group_received[first_group] != pixels)
++        fail($sformatf("%0d of %0d records from the ramp after %s", group_received[first_group], pixels, what));
++      if (group_jumps[first_group] != 0 || jump_flags != first_flags)
++        fail($sformatf("jumps flagged after %s, so JUMP_OFF was lost", what));
++      check_register(ADDRESS_OPTIONS, 1, $sformatf("OPTIONS after the ramp that followed %s", what));
++      check_register(ADDRESS_COMMIT, 0, $sformatf("COMMIT after the ramp that followed %s", what));
++    end
++    check_counters();
++
++    // commit waiting over a soft reset, taken by the next ramp start
++    for (int step = 0; step < 2; step++) begin
++      bits = step ? 1 : 2;
++      what = step ? "INPUT_RESET" : "PIPELINE_RESET";
++      if (step > 0) begin
++        spi_write(ADDRESS_OPTIONS, 1);
++        spi_write(ADDRESS_COMMIT, 1);
++        send_ramp(pixels, reads, RATE_FULL);
++        drain();
++      end
++      cut_calibration(pixels, reads, bits, 1);
++      check_status();
++      check_register(ADDRESS_COMMIT, 1, $sformatf("COMMIT after %s", what));
++      check_register(ADDRESS_OPTIONS, 0, $sformatf("OPTIONS after %s", what));
++
++      first_group = current_group + 1;
++      first_flags = jump_flags;
++      send_ramp(pixels, reads, RATE_FULL);
++      drain();
++      note($sformatf("commit waiting over %s, taken by the next ramp: %0d records, %0d jumps", what,
++                     group_received[first_group], group_jumps[first_group]));
++      if (group_received[first_group] != pixels)
++        fail($sformatf("%0d of %0d records from the ramp after %s", group_received[first_group], pixels, what));
++      if (group_jumps[first_group] < pixels || group_jumps[first_group] != jump_flags - first_flags)
++        fail($sformatf("too few jumps after %s, so the waiting commit was lost", what));
++      check_register(ADDRESS_COMMIT, 0, $sformatf("COMMIT after the ramp that took it over %s", what));
++      check_register(ADDRESS_OPTIONS, 0, $sformatf("OPTIONS after the ramp that took it over %s", what));
++    end
++    check_counters();
++
++    // read OPTIONS and REVISION in the first transfer after each reset ends
++    for (int i = 0; i < 2; i++) begin
++      address = i ? ADDRESS_REVISION : ADDRESS_OPTIONS;
++      what = i ? "REVISION" : "OPTIONS";
++      for (bits = 1; bits <= 3; bits++) begin
++        spi_write(ADDRESS_OPTIONS, 1);
++        control_write(bits);
++        control_write(0);
++        check_register(address, i ? REVISION : 1, $sformatf("%s right after CONTROL bits %0d cleared", what, bits));
++      end
++      spi_write(ADDRESS_OPTIONS, 1);
++      chip_reset(40.0);
++      check_register(address, i ? REVISION : 0, $sformatf("%s right after rst_n", what));
++      note($sformatf("%s read in the first transfer after each reset", what));
++    end
++    check_register(ADDRESS_OPTIONS, 0, "OPTIONS after rst_n");
++    check_register(ADDRESS_COMMIT, 0, "COMMIT after rst_n");
++    check_status();
++  endtask
++
    // run
    initial begin
      clk = 0;
-@@ -2308,7 +2531,11 @@
+@@ -2308,7 +2642,11 @@
      spi_half = 25.0;
      window = 400.0;
      collision_window = 7.0 * period;
@@ -298,7 +413,7 @@
      note($sformatf("seed %0d, clk period %0.2f ns, in_clk phase %0.3f ns", seed, period, in_phase));
  
      fork
-@@ -2327,20 +2554,36 @@
+@@ -2327,20 +2665,37 @@
      model_chip_reset();
      note($sformatf("out of reset, MAX_READS %0d", max_reads));
  
@@ -343,6 +458,7 @@
 +        "random": test_random();
 +        "counters": test_counters();
 +        "calibration": test_calibration();
++        "calibration_resets": test_calibration_resets();
 +        default: fail($sformatf("unknown test %s", test_name));
 +      endcase
 +    end
