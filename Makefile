@@ -49,7 +49,7 @@ ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc f
 	eco_second.tcl clock_fanout.tcl clock_balance.tcl clock_common.tcl global_route_pre.tcl) flow/cts.mk
 ECO3_INPUTS := $(BUILD)/eco.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl \
 	eco_common.tcl clock_common.tcl eco_third.tcl global_route_pre.tcl)
-FINAL_INPUTS := $(BUILD)/eco3.stamp $(SCRIPTS)/fill.py
+FINAL_INPUTS := $(BUILD)/eco3.stamp flow/final.mk $(SCRIPTS)/fill.py
 
 .PHONY: all synth floorplan global_place place cts grt route eco eco3 final ci-flow ci check-floorplan picture signoff \
 	clean FORCE
@@ -150,117 +150,14 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/grt.odb
 # result, lists the shift hold misses again, upsizes the drivers of pins over a slew or
 # capacitance limit, repairs hold, and routes only the nets that it changed.
 include flow/eco.mk
-ECO_WORK := $(abspath $(BUILD)/eco_work)
-IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
-ECO_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-	$(abspath $(BUILD)/lib/$(SRAM)_slow_1p08V_125C.lib)
-ECO_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-	$(abspath $(BUILD)/lib/$(SRAM)_fast_1p32V_m55C.lib)
-CLOCK_MACRO_LEAD := $(shell sed -n 's/^export CLOCK_MACRO_LEAD = //p' flow/cts.mk)
-ifeq ($(CLOCK_MACRO_LEAD),)
-$(error no CLOCK_MACRO_LEAD in flow/cts.mk)
-endif
-ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/$(SCRIPTS) ECO_WORK=$(ECO_WORK) ECO_SPEF_DIR=$(ECO_WORK) \
-	FLOW_SDC_FILE=$(CURDIR)/flow/sdc/flow.sdc MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	CLOCK_MACRO_LEAD=$(CLOCK_MACRO_LEAD)
-ECO_OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/route.mk)
-
-# Hold misses of the test modes, which select clk at the in_clk and spi_sck roots and so have hold
-# paths that the repair session's func timing does not see: shift at the fast corner, and capture,
-# where paths that cross clock domains in operation become paths of clk, at both. Each is timed in
-# a session of its own, and the pin lists are merged, keeping each pin's worst slack.
-# $(1) database, $(2) folder of its extracted parasitics, $(3) merged list
-TEST_HOLD_JOBS := shift:fast capture:fast capture:slow
-define test_hold_pins
-	for job in $(TEST_HOLD_JOBS); do \
-	  mode=$${job%:*}; corner=$${job#*:}; \
-	  if [ $$corner = fast ]; then libs="$(ECO_LIBS_fast)"; else libs="$(ECO_LIBS_slow)"; fi; \
-	  $(ECO_ENV) ECO_LIBS="$$libs" ECO_SPEF=$(2)/$$corner.spef ECO_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$(1) ECO_OUTPUT=$(3).$$mode.$$corner \
-	    $(ECO_OPENROAD) $(SCRIPTS)/eco_hold_pins.tcl >$(3).$$mode.$$corner.log 2>&1 \
-	    || { tail -20 $(3).$$mode.$$corner.log; exit 1; }; \
-	  tail -1 $(3).$$mode.$$corner.log; \
-	done; \
-	cat $(foreach job,$(TEST_HOLD_JOBS),$(3).$(subst :,.,$(job))) | sort -k2,2g | awk '!seen[$$1]++' >$(3);
-endef
-
-$(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb $(SRAM_LIBS)
-	@echo "== eco"
-	@rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)
-	@start=$$(date +%s); \
-	$(ECO_ENV) ECO_INPUT=$(BUILD)/route.odb $(ECO_OPENROAD) $(SCRIPTS)/eco_extract.tcl >$(ECO_WORK)/extract.log 2>&1 \
-	  || { tail -20 $(ECO_WORK)/extract.log; exit 1; }; \
-	$(ECO_ENV) ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" CLOCK_LEAF_NETS=$(RESULTS)/clock_leaf_nets.txt \
-	  ECO_INPUT=$(BUILD)/route.odb ECO_OUTPUT=$(ECO_WORK)/clock.odb ECO_NEW_CELLS=$(ECO_WORK)/clock_cells.txt \
-	  $(ECO_OPENROAD) $(SCRIPTS)/eco_clock.tcl >$(ECO_WORK)/clock.log 2>&1 \
-	  || { tail -20 $(ECO_WORK)/clock.log; exit 1; }; \
-	grep -E '^(round|shift round)' $(ECO_WORK)/clock.log; \
-	$(call test_hold_pins,$(ECO_WORK)/clock.odb,$(ECO_WORK),$(ECO_WORK)/hold_test.txt) \
-	$(ECO_ENV) ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
-	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_test.txt ECO_NEW_CELLS=$(ECO_WORK)/clock_cells.txt \
-	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/clock.odb ECO_OUTPUT=$(ECO_WORK)/eco.odb \
-	  ECO_LOG=$(ECO_WORK)/repair.log $(ECO_OPENROAD) $(SCRIPTS)/eco_repair.tcl >$(ECO_WORK)/repair.log 2>&1; \
-	status=$$?; grep -E '^(eco:|worst)' $(ECO_WORK)/repair.log; \
-	test $$status -eq 0 || { tail -20 $(ECO_WORK)/repair.log; exit 1; }; \
-	mkdir -p $(ECO_WORK)/second; \
-	$(ECO_ENV) ECO_SPEF_DIR=$(ECO_WORK)/second ECO_INPUT=$(ECO_WORK)/eco.odb $(ECO_OPENROAD) $(SCRIPTS)/eco_extract.tcl \
-	  >$(ECO_WORK)/extract2.log 2>&1 || { tail -20 $(ECO_WORK)/extract2.log; exit 1; }; \
-	$(call test_hold_pins,$(ECO_WORK)/eco.odb,$(ECO_WORK)/second,$(ECO_WORK)/hold_test2.txt) \
-	$(ECO_ENV) ECO_SPEF_DIR=$(ECO_WORK)/second ECO_LIBS_slow="$(ECO_LIBS_slow)" ECO_LIBS_fast="$(ECO_LIBS_fast)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  ECO_SHIFT_HOLD=$(ECO_WORK)/hold_test2.txt ECO_MACRO_HOLD_MARGIN=$(ECO_MACRO_HOLD_MARGIN) \
-	  ECO_MACRO_LOAD=$(ECO_MACRO_LOAD) \
-	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(ECO_WORK)/eco.odb ECO_OUTPUT=$(ECO_WORK)/eco2.odb \
-	  ECO_LOG=$(ECO_WORK)/second.log $(ECO_OPENROAD) $(SCRIPTS)/eco_second.tcl >$(ECO_WORK)/second.log 2>&1; \
-	status=$$?; grep -E '^(eco2?:|worst)' $(ECO_WORK)/second.log; \
-	test $$status -eq 0 || { tail -20 $(ECO_WORK)/second.log; exit 1; }; \
-	echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
-	cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
-	cp $(ECO_WORK)/eco2.odb $@
 
 # Last round: extract the second round's result and mend the pins that its route left over a
 # limit, and its antennas, routing only what changed.
 include flow/eco3.mk
-ECO3_WORK := $(abspath $(BUILD)/eco3_work)
-$(BUILD)/eco3.odb: $(BUILD)/eco3.stamp $(BUILD)/eco.odb $(SRAM_LIBS)
-	@echo "== eco3"
-	@rm -rf $(ECO3_WORK) && mkdir -p $(ECO3_WORK)
-	@start=$$(date +%s); \
-	$(ECO_ENV) ECO_WORK=$(ECO3_WORK) ECO_SPEF_DIR=$(ECO3_WORK) ECO_INPUT=$(BUILD)/eco.odb $(ECO_OPENROAD) \
-	  $(SCRIPTS)/eco_extract.tcl >$(ECO3_WORK)/extract.log 2>&1 || { tail -20 $(ECO3_WORK)/extract.log; exit 1; }; \
-	$(ECO_ENV) ECO_WORK=$(ECO3_WORK) ECO_SPEF_DIR=$(ECO3_WORK) ECO_LIBS_slow="$(ECO_LIBS_slow)" \
-	  ECO_LIBS_fast="$(ECO_LIBS_fast)" \
-	  ECO3_ANTENNA_ROUNDS=$(ECO3_ANTENNA_ROUNDS) \
-	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(BUILD)/eco.odb \
-	  ECO_OUTPUT=$(ECO3_WORK)/eco3.odb ECO_LOG=$(ECO3_WORK)/third.log $(ECO_OPENROAD) $(SCRIPTS)/eco_third.tcl \
-	  >$(ECO3_WORK)/third.log 2>&1; \
-	status=$$?; grep -E '^(eco3?:|worst)' $(ECO3_WORK)/third.log; \
-	test $$status -eq 0 || { tail -20 $(ECO3_WORK)/third.log; exit 1; }; \
-	echo "eco3 $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
-	cp $(BUILD)/eco.sdc $(BUILD)/eco3.sdc
-	cp $(ECO3_WORK)/eco3.odb $@
 
-KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-DIE_SIDE := $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk))
+include flow/final.mk
 
-# Metal fill and the final database and DEF, which ORFS writes before extraction, then the GDS
-# with the seal ring in its top cell, and the front-end fill and the rest of the metal fill
-# inside the seal ring. The kit's own filler script had not finished its Activ and GatPoly step
-# after 27 minutes on this die.
-$(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/eco3.odb
-	$(call run_stage,final,eco3,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_final,6_final)
-	cp $(RESULTS)/6_final.def $(BUILD)/final.def
-	cp $(RESULTS)/6_final.v $(BUILD)/final.v
-	$(ORFS) do-gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(RESULTS)/6_final.gds -rd output=$(BUILD)/sealed.gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) FILL_THREADS=$(NUM_CORES) klayout -n sg13g2 -zz -r $(SCRIPTS)/fill.py \
-	  -rd input=$(BUILD)/sealed.gds -rd output=$@.new
-	mv $@.new $@
-	rm $(BUILD)/sealed.gds
+include flow/eco_change.mk
 
 # Hold the legalized placement to the floorplan targets. Global placement alone still leaves
 # cells over the macros.
@@ -272,20 +169,32 @@ check-floorplan: $(BUILD)/place.odb
 	grep -q "FAIL  MAX_ROUTING_LAYER TopMetal1 is Metal5" $(BUILD)/check_floorplan_bad.log
 
 # Run the sign-off groups that need no layout, the flow through placement with its floorplan
-# check, and the early constraint and tap checks on the placed design.
+# check, and the early constraint and tap checks on the placed design, then the bench of the
+# patched sources of release 1.2.
 ci: ci-flow
 	python3 -m pytest -q tests
 	signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	signoff run signoff/newburgh.toml --early $(BUILD)/place.odb
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/newburgh_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
 
-# Rebuild every stage to the GDS, then run the whole sign-off and the project's own checks. Run
-# it from a clean checkout: the stage hashes only rebuild what changed. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# Rebuild every stage to the GDS, release 1.1's and then the ECO of release 1.2, and run both
+# sign-off configurations side by side, then the project's own checks on both databases. Run it
+# from a clean checkout: the stage hashes only rebuild what changed. SIGNOFF_ARGS=--record renews
+# release 1.2's rows of runs/signoff.csv, and release 1.1's run checks its own rows against them.
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/final.gds
+SIGNOFF_JOBS ?= $(NUM_CORES)
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory eco-sources
 	status=0; \
-	signoff run signoff/newburgh.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/newburgh.toml -j $(SIGNOFF_JOBS) >$(BUILD)/signoff.log 2>&1 & release=$$!; \
+	signoff run signoff/newburgh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(ECO_BUILD)/signoff.log 2>&1 & change=$$!; \
+	wait $$release || status=1; wait $$change || status=1; \
+	echo "== release 1.1"; tail -40 $(BUILD)/signoff.log; \
+	echo "== release 1.2"; tail -40 $(ECO_BUILD)/signoff.log; \
 	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	$(MAKE) -k --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory eco-clock-routes || status=1; \
 	exit $$status
 
 -include scripts/checks.mk

@@ -280,6 +280,7 @@ def main():
     # find each net's driver
     drivers = {}
     flops = []
+    spares = 0
     unknown = collections.Counter()
     for cell_name, name, connections in netlist.instances:
         cell = cells.get(cell_name)
@@ -293,6 +294,9 @@ def main():
             if cell["pins"][pin] == "output":
                 for net in nets:
                     drivers[netlist.resolve(net)] = (name, cell_name, pin)
+        if cell["clock_pin"] and name.startswith("spare_"):
+            spares += 1
+            continue
         if cell["clock_pin"]:
             if cell["clock_pin"] not in connections or len(connections[cell["clock_pin"]]) != 1:
                 fail(f"flip-flop {name} ({cell_name}) has no clock net on {cell['clock_pin']}")
@@ -330,6 +334,7 @@ def main():
     # report the share
     total = len(flops)
     share = 100.0 * gated / total
+    print(f"  {spares} spare flip-flops (spare_*) left out, their clock pins tied")
     print(f"  {total} flip-flops, {gated} behind {len(gates_used)} clock gates, {total - gated} ungated")
     print(f"  largest ungated groups, by clock root")
     for root, names in sorted(ungated.items(), key=lambda item: -len(item[1]))[:arguments.groups]:

@@ -137,3 +137,9 @@ def test_revision_ties_fail_on_missing_pair():
     assert result.returncode == 1
     assert "FAIL bit 12: no tie pair" in result.stdout
     assert "15 of 16 pairs side by side" in result.stdout
+
+
+def test_clock_gating_leaves_out_spare_flops():
+    result = run(["scripts/check_clock_gating.py", f"{CASES}/gating_spare.v"])
+    assert "1 spare flip-flops (spare_*) left out" in result.stdout
+    assert "4 flip-flops, 2 behind 1 clock gates, 2 ungated" in result.stdout
