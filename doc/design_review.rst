@@ -172,3 +172,102 @@ Second review
      - Settings take effect through ``COMMIT`` at the next accepted
        ``in_ramp`` sample. Samples already in the pipeline keep the old set.
      - ``+test=registers``
+
+Release 1.2 change
+------------------
+
+The change plan of release 1.2 (``doc/specification.rst``, Release 1.2 change, with the new rows
+of ``doc/interface.rst``) was reviewed in the same way, by working cases through normal
+operation, scan shift and capture, BIST, each reset, the commit and the budgets. Rows R1 to R5
+are that review's findings, and rows R6 to R9 are faults of the plan's first outline. The bench
+runs below are those of ``signoff run signoff/newburgh_eco.toml --only bench`` on the patched
+copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The plan said that synthesis gates every register group with an enable. ``OPTIONS``
+       loads only on a write to 0x0E, so it would get a leaf clock gate of its own, which the
+       cone copy neither compares nor creates. Hung on the ungated clock without its hold mux,
+       the bit would follow bit 0 of every later write.
+     - high
+     - Leaf clock gates are inferred only for groups of four or more flops
+       (``CLOCK_GATE_MIN_FLOPS``), so the one-flop group gets a hold mux, which is part of its
+       copied cone. The cone step stops with an error on any new leaf clock gate.
+     - ``+test=registers`` (``OPTIONS`` reads back after writes to ``REVISION``);
+       ``+test=jumps,calibration``; the ECO run's cone report (no new clock gate)
+   * - R2
+     - What the soft resets do to the working ``JUMP_OFF`` and to a waiting commit was not
+       stated, so a calibration ramp after a ``PIPELINE_RESET`` could run with the jump test on
+       while ``OPTIONS`` reads 1.
+     - medium
+     - The working set and a waiting commit are cleared by the chip reset only, as in release
+       1.1, and the documents say so.
+     - ``+test=resets,calibration_resets`` (each soft reset mid-ramp, a commit waiting over a
+       reset, the first access after each reset); it fails on four broken copies of the RTL
+   * - R3
+     - The spare flops, with their clocks tied, would count as ungated flops in the clock gating
+       target.
+     - low
+     - ``scripts/check_clock_gating.py`` leaves out ``spare_*`` flops and reports how many.
+     - ``tests/test_layout_checks.py`` (``gating_spare.v``); ``make own-checks-eco``
+   * - R4
+     - "Each record holds one segment" is false where read 0 or read 1 saturates, which leaves
+       no segment.
+     - low
+     - The interface says "at most one segment, none when read 0 or read 1 saturates".
+     - ``+test=jumps,calibration`` (third pass, six saturating pixels, one on read 0)
+   * - R5
+     - A setting written in the cycle of the ramp start that takes a waiting commit had no
+       stated outcome.
+     - low
+     - The working set takes the value from before the write, and the new value waits for the
+       next commit, as for the other settings. The row is in Requests that meet.
+     - none at that exact edge: the bench cannot place an SPI write on a given ``clk`` edge
+   * - R6
+     - Spare flops with their clocks tied would fail the own clock tree check, which expects a
+       clock at every register clock pin, and spare scan flops with a tied scan enable would
+       fail the scan flush's count and its scan-enable trace.
+     - high
+     - Spares use the plain reset flop ``sg13g2_dfrbp_1``, all spares are named ``spare_*``,
+       and both checks leave them out, report how many, and fail on a spare whose output drives
+       a net.
+     - ``tests/test_layout_checks.py`` (``clock_spares.v``), ``tests/test_sim_checks.py``
+       (``scan_flush_spare_driving.v``); ``make own-checks-eco``
+   * - R7
+     - The revision's second tie has no load, so synthesis and the sweep of dead gates would
+       remove it, and a cone copy by changed function would keep release 1.1's read mux for the
+       13 bits that read 0 in both releases.
+     - high
+     - The ties are kept cells of the ``rfp_revision`` wrapper. A named step places the 16
+       pairs side by side, fixed and ``dont_touch``, and the sweep skips them. The cones are
+       compared with the ties as named inputs, so all 16 read bits of 0x0F change and are
+       copied.
+     - ``scripts/check_revision_ties.py`` on the ECO's DEF (``make own-checks-eco``) and its
+       bad cases in ``tests/cases``
+   * - R8
+     - Editing ``rtl/`` and rebuilding the start from an old commit would make ``make final``
+       build another chip from scratch, point the own checks at it, and fail in a checkout
+       without that commit.
+     - high
+     - ``rtl/``, ``tb/`` and release 1.1's stages stay as they are. The change is in
+       ``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy, and the own checks of release
+       1.2 read the ECO's database.
+     - ``make signoff`` (release 1.1's configuration against its ``record``, the ECO's
+       ``frozen`` check)
+   * - R9
+     - Incremental detailed routing moves neighbouring wires and clock trunks, which release 1.1
+       balanced on its routed arrivals to 0.474 ns, while the ``frozen`` clock_tree item covers
+       cells, places and sinks only.
+     - medium
+     - The own clock tree check runs on the ECO's database, and
+       ``scripts/report_clock_routes.py`` lists every clock net whose pins or wires differ from
+       release 1.1's. The other nets were not held and the leaves were not balanced again.
+     - ``make own-checks-eco``, ``make eco-clock-routes``
