@@ -179,9 +179,10 @@ ci: ci-flow
 	signoff run signoff/newburgh_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
 
 # Rebuild every stage to the GDS, release 1.1's and then the ECO of release 1.2, and run both
-# sign-off configurations side by side, then the project's own checks on both databases. Run it
-# from a clean checkout: the stage hashes only rebuild what changed. SIGNOFF_ARGS=--record renews
-# release 1.2's rows of runs/signoff.csv, and release 1.1's run checks its own rows against them.
+# sign-off configurations side by side, then the project's own checks on both databases, also
+# side by side. Run it from a clean checkout: the stage hashes only rebuild what changed.
+# SIGNOFF_ARGS=--record renews release 1.2's rows of runs/signoff.csv, and release 1.1's run checks
+# its own rows against them. SIGNOFF_JOBS sets the jobs of each configuration's run.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
@@ -192,8 +193,11 @@ signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	wait $$release || status=1; wait $$change || status=1; \
 	echo "== release 1.1"; tail -40 $(BUILD)/signoff.log; \
 	echo "== release 1.2"; tail -40 $(ECO_BUILD)/signoff.log; \
-	$(MAKE) -k --no-print-directory own-checks || status=1; \
-	$(MAKE) -k --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) -k --no-print-directory own-checks >$(BUILD)/own_checks.log 2>&1 & release=$$!; \
+	$(MAKE) -k --no-print-directory own-checks-eco >$(ECO_BUILD)/own_checks.log 2>&1 & change=$$!; \
+	wait $$release || status=1; wait $$change || status=1; \
+	echo "== own checks of release 1.1"; cat $(BUILD)/own_checks.log; \
+	echo "== own checks of release 1.2"; cat $(ECO_BUILD)/own_checks.log; \
 	$(MAKE) --no-print-directory eco-clock-routes || status=1; \
 	exit $$status
 

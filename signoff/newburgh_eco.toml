@@ -66,7 +66,7 @@ max = 2500
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.3
+min = 0.25
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -91,6 +91,22 @@ proc source_net {source} {
   set net [$iterm getNet]
   set name [$net getName]
   if {![dict exists $::tap_nets $name]} {
+    # Take the tap from ahead of a repair buffer where the net has no room for another load.
+    set source $net
+    while {[net_loads $source] >= 8} {
+      set driver [clock_net_driver $source]
+      if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set source [[$driver findITerm A] getNet]
+    }
+    if {[net_loads $source] >= 8} {
+      puts "eco: [$net getName] has no buffer ahead of it with room, so its tap makes [expr {[net_loads $net] + 1}] loads"
+      set source $net
+    } elseif {$source ne $net} {
+      puts "eco: tap of [$net getName] taken from [$source getName] ahead of its buffers"
+    }
+    set net $source
     set tap eco_tap_[dict size $::tap_nets]
     set buffer [create_inst sg13g2_buf_2 $tap]
     [$buffer findITerm A] connect $net
@@ -133,6 +149,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $unloaded_before] cells without a load in the release"
 
+# Whether the nets on an instance's pins can take one more load within the fanout limit of 8
+proc net_loads {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+proc has_room {inst pins} {
+  foreach pin $pins {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [net_loads $net] >= 8} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Create the new registers and the revision ties. A new flop takes the scan flop of the release,
 # with its clock, reset and scan enable from a release register of the same clock gate.
 set new_flops {}
@@ -140,17 +170,25 @@ foreach cell $eco_new_cells {
   lassign $cell name master pins
   if {[string match sg13g2_dfrbpq_* $master]} {
     set inst [create_inst [string map {dfrbpq sdfrbpq} $master] $name]
+    set sibling {}
+    foreach candidate [lindex [lsearch -inline -index 0 $pins CLK] 2] {
+      set candidate [find_inst $candidate]
+      if {[has_room $candidate {CLK RESET_B SCE}]} {
+        set sibling $candidate
+        break
+      }
+    }
+    if {$sibling eq {}} {
+      error "eco: no register on the clock of $name has room for one more load"
+    }
     foreach entry $pins {
       lassign $entry pin kind value
-      if {$kind eq "sibling"} {
-        set sibling [find_inst $value]
+      if {$kind eq "siblings"} {
         [$inst findITerm $pin] connect [[$sibling findITerm $pin] getNet]
       } else {
         [$inst findITerm $pin] connect [constant_net $value]
       }
     }
-    lassign $pins clock_entry
-    set sibling [find_inst [lindex $clock_entry 2]]
     [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
     output_net $inst [regsub {\$_[A-Z0-9_]+_$} $name ""]
     lappend new_flops [list $inst $sibling]
@@ -345,6 +383,8 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set kept {}
+
 # Place each revision bit's tie with the tie of the other value beside it, at the register that
 # reads the bit. Both stay fixed, so that a metal-only change can swap them.
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -361,9 +401,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   set reader [find_inst [lindex [lsearch -inline -glob -index 0 $eco_endpoints "*read_hold\\\[$bit\\\]*"] 0]]
   lassign [center $reader] x y
   place_cells $pair $x $y FIRM
-  foreach inst $pair {
-    $inst setDoNotTouch 1
-  }
+  lappend kept {*}$pair
 }
 puts "eco: 16 revision tie pairs placed"
 
@@ -545,7 +583,7 @@ dict for {region cells} $region_cells {
     }
     foreach inst [concat $members $ties] {
       place_cells [list $inst] $x $y FIRM
-      $inst setDoNotTouch 1
+      lappend kept $inst
     }
     incr group
   }
@@ -619,7 +657,11 @@ foreach inst $eco_created {
 }
 close $out
 
-# Route the changed nets and write the database.
+# Route the changed nets and write the database. The revision ties and the spares become
+# dont_touch only once they are on the supplies, since global_connect skips such cells.
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 eco_route_changes eco_edit route_edit_drc.rpt unrouted_edit.odb
 puts "eco: edited database written"
