@@ -135,10 +135,19 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.stamp $(ECO_BUILD)/repair.odb
 
 # Clock nets whose pins or wires differ from release 1.1's, a report for the run record
 .PHONY: eco-clock-routes
-eco-clock-routes: $(ECO_BUILD)/final.gds
+eco-clock-routes:
 	python3 scripts/report_clock_routes.py $(BUILD)/final.def $(ECO_BUILD)/final.def | tee $(ECO_BUILD)/clock_routes.txt
 
 # layout picture of the ECO's final database
-$(ECO_BUILD)/layout.png: $(ECO_BUILD)/final.gds $(SCRIPTS)/layout_picture.tcl
+$(ECO_BUILD)/layout.png: $(SCRIPTS)/layout_picture.tcl
 	LAYOUT_DB=$(ECO_BUILD)/final.odb PICTURE=$@ xvfb-run -a openroad -no_init -exit $(SCRIPTS)/layout_picture.tcl
 	test -s $@
+
+# Hand-off views and pad table of the ECO's database, built by the rules of flow/views.mk with the
+# ECO's build folder. Like those of release 1.1 they take the final files as they stand and start
+# no stage, so run make eco-final first. Name the run that built it, for example RUN=r020.
+.PHONY: views-eco pad-table-eco
+views-eco:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) $(subst $(BUILD)/,$(ECO_BUILD)/,$(SRAM_LIBS)) views
+pad-table-eco:
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) pad-table RUN=$(RUN)

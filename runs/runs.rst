@@ -208,3 +208,13 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - clean but the kit's ``Pad.fR``; LVS passes
      - 0.717
      - SIGNOFF OPEN, routing ``top_layer`` alone; skew 0.474 ns (func), 0.479 ns (shift and capture); every own check passes
+   * - :doc:`r019_eco_trial`
+     - 2026-12-26
+     - release 1.2 ECO stages on r018's database, sign-off without the decks (b2c68a1)
+     - +0.305
+     - 0
+     - +0.027
+     - 0
+     - not run
+     - 0.726
+     - grid (spares off the supplies) and fanout (two nets at 9) failed; fixed in ad1e577
