@@ -618,16 +618,20 @@ different gates. The comparison gives 20 changed register inputs: the three new 
 ``read_hold`` registers and ``test4``. ``flow/scripts/eco_edit.tcl`` copies their cones into the
 database, 212 gates after the 102 buffers of technology mapping are left out (the release's
 floorplan step removes those too), moves each changed register input onto its new cone, and
-sweeps the gates left without a load, 121 in the run of the change plan. Gates that had no
+sweeps the gates left without a load, 121 of them. The copied gates read each release net
+through a buffer of their own (``eco_tap_*``, 143 of them), taken from ahead of the release's
+buffers where a net already has eight loads, so a release net gains one load at most and every
+net that the repairs may change is a new one. Gates that had no
 load in the release, such as the tree's 294 dummy clock loads, are kept. Register names match
 between the netlists, and gate and net names do not.
 
 ``setting_jump_off`` is a group of one flop with its own enable, so synthesis gives it a hold
 mux rather than a clock gate, and that mux is part of its copied cone. The cone step stops with
-an error on any new leaf clock gate, which the edit does not create. New flops take the scan flop
-of the release. Each takes its clock and reset from a release register that shares both in the
-patched netlist, so it joins the leaf net of its own clock
-gate, and is placed beside that register. ``jump_off3`` has no reset and takes a tie-high cell
+an error on any new leaf clock gate, which the edit does not create. New flops take the scan flop of the
+release. Each takes its clock, reset and scan enable from the first release register that
+shares its clock and reset in the patched netlist and whose nets have room for one more load,
+so it joins a leaf net of its own clock gate within the fanout limit of eight, and is placed
+beside that register. ``jump_off3`` has no reset and takes a tie-high cell
 of its own, as the release's registers without a reset do. The new flops are stitched into the
 three shortest scan chains after the nearest release register there, which makes the four
 chains 956 flops each.
@@ -671,8 +675,10 @@ the changed nets by incremental global and detailed routing. The router can stil
 neighbouring wires and clock trunks, which release 1.1 balanced to 0.474 ns on its routed
 arrivals, so the own clock tree check on the ECO's database judges the tree against the
 0.6 ns limit. A repair round then extracts the edited database, lists the test modes' hold
-misses, and repairs slew, capacitance, setup and hold with every release cell held
-``dont_touch``, so that only new cells are sized and the repairs add buffers and delay cells.
+misses, and repairs slew, capacitance, setup and hold with every release cell and net held
+``dont_touch``, so that only new cells are sized and new nets buffered. The 20 release registers
+that the copied cones drive stay free, because the resizer cannot put a buffer ahead of a held
+pin.
 It routes what it changed, and the final stage adds fill and the seal ring as release 1.1's
 does.
 
