@@ -178,9 +178,11 @@ ci: ci-flow
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/newburgh_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
 
-# Rebuild every stage to the GDS, release 1.1's and then the ECO of release 1.2, and run both
-# sign-off configurations side by side, then the project's own checks on both databases, also
-# side by side. Run it from a clean checkout: the stage hashes only rebuild what changed.
+# Rebuild every stage to the GDS, release 1.1's and then the ECO of release 1.2, and run the two
+# sign-off configurations one after the other, then the project's own checks on both databases
+# side by side. Two sign-off runs side by side reached 14 GB each while their decks ended together
+# and ran the machine out of memory (run r020). Run it from a clean checkout: the stage hashes only
+# rebuild what changed.
 # SIGNOFF_ARGS=--record renews release 1.2's rows of runs/signoff.csv, and release 1.1's run checks
 # its own rows against them. SIGNOFF_JOBS sets the jobs of each configuration's run.
 SIGNOFF_ARGS ?=
@@ -188,10 +190,9 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory eco-sources
 	status=0; \
-	signoff run signoff/newburgh.toml -j $(SIGNOFF_JOBS) >$(BUILD)/signoff.log 2>&1 & release=$$!; \
-	signoff run signoff/newburgh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(ECO_BUILD)/signoff.log 2>&1 & change=$$!; \
-	wait $$release || status=1; wait $$change || status=1; \
+	signoff run signoff/newburgh.toml -j $(SIGNOFF_JOBS) >$(BUILD)/signoff.log 2>&1 || status=1; \
 	echo "== release 1.1"; tail -40 $(BUILD)/signoff.log; \
+	signoff run signoff/newburgh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(ECO_BUILD)/signoff.log 2>&1 || status=1; \
 	echo "== release 1.2"; tail -40 $(ECO_BUILD)/signoff.log; \
 	$(MAKE) -k --no-print-directory own-checks >$(BUILD)/own_checks.log 2>&1 & release=$$!; \
 	$(MAKE) -k --no-print-directory own-checks-eco >$(ECO_BUILD)/own_checks.log 2>&1 & change=$$!; \
