@@ -218,3 +218,13 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - not run
      - 0.726
      - grid (spares off the supplies) and fanout (two nets at 9) failed; fixed in ad1e577
+   * - :doc:`r020_release_1_2`
+     - 2026-12-26
+     - ``make signoff --record`` from a clean checkout of ad1e577: release 1.1 rebuilt and signed off, release 1.2 ECO built, signed off alone after an out-of-memory stop
+     - +0.361
+     - 0
+     - +0.026
+     - 0
+     - clean but the kit's ``Pad.fR``; LVS passes
+     - 0.726
+     - release 1.1 equal to r018; release 1.2 SIGNOFF OPEN, routing ``top_layer`` alone, frozen and goals pass; skew 0.492 ns (func), 0.521 ns (shift)

@@ -19,3 +19,23 @@ newburgh,setup_slack_ns,0.409289
 newburgh,synth_cells,42620
 newburgh,timed_endpoints,35380
 newburgh,wire_length_um,3.49492e+06
+newburgh_eco,bench_cycles_per_sample,2
+newburgh_eco,bench_full_load_from_ns,39525
+newburgh_eco,bench_full_load_to_ns,52480
+newburgh_eco,bench_idle_from_ns,28885
+newburgh_eco,bench_idle_to_ns,48885
+newburgh_eco,bench_quarter_from_ns,65125
+newburgh_eco,bench_quarter_to_ns,116420
+newburgh_eco,cell_area_um2,725606
+newburgh_eco,core_area_um2,7.49817e+06
+newburgh_eco,die_area_um2,1.19716e+07
+newburgh_eco,excepted_endpoints,6100
+newburgh_eco,exceptions,22
+newburgh_eco,hold_slack_ns,0.025588
+newburgh_eco,max_delays_ns,10
+newburgh_eco,period_ns,10
+newburgh_eco,power_mw,69.4211
+newburgh_eco,setup_slack_ns,0.360912
+newburgh_eco,synth_cells,42608
+newburgh_eco,timed_endpoints,35412
+newburgh_eco,wire_length_um,3.53497e+06
