@@ -126,4 +126,10 @@ router rerouted 37 clock nets with the same pins, among them the south band's tr
 ``clock_free_band1_clk`` and ``clock_pipeline_band1_clk``. The ECO neither held the other nets
 nor balanced the leaves again, so this stays open.
 
+A following run of the release 1.2 configuration on the same database, with ``--only
+lock,design,size,structure,crossings,frozen,placement,macros,grid,routing,antenna,timing,goals,record``,
+passed ``record`` (13 of 13) against the ``runs/signoff.csv`` that the re-run wrote, in 182 s. Its
+``goals`` check gave an error only because the bench was left out, so the locked throughput goal
+had no figure.
+
 Not done: ``signoff run --release``, and a balance of the tree after the ECO.

@@ -26,7 +26,11 @@ sign-off runs read their decks' results, and the kernel stopped release 1.2's ru
 `signoff run signoff/newburgh_eco.toml -j 14 --record` was run again alone on the same database
 (4,874 s). It gave SIGNOFF OPEN with 30 checks passed, `frozen`, `faults` and every goal among
 them, and only its `top_layer` tool row open. Every own check passed on both databases, so the
-chip is **not signed off**.
+chip is **not signed off**. A following run, `signoff run signoff/newburgh_eco.toml --only
+lock,design,size,structure,crossings,frozen,placement,macros,grid,routing,antenna,timing,goals,record`
+on the same database, passed `record` (13 of 13) against the committed `runs/signoff.csv`. Its
+`goals` check gave an error, because the bench was left out of that run and the locked
+throughput goal had no figure.
 
 The change is a patch of the RTL and of the testbench in `eco/`, which `make` applies to a copy
 in `build/newburgh_eco/src`. `rtl/`, `tb/` and release 1.1's stages are unchanged. The ECO
