@@ -126,12 +126,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.stamp $(ECO_BUILD)/repair.odb
 	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
 	$(ECO_ORFS) VERILOG_FILES="$(VERILOG_FILES)" do-gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_BUILD)/sealed.gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) FILL_THREADS=$(NUM_CORES) klayout -n sg13g2 -zz -r $(SCRIPTS)/fill.py \
-	  -rd input=$(ECO_BUILD)/sealed.gds -rd output=$@.new
-	mv $@.new $@
-	rm $(ECO_BUILD)/sealed.gds
+	$(call seal_and_fill,$(ECO_RESULTS)/6_final.gds,$(ECO_BUILD)/sealed.gds,$@)
 
 # Clock nets whose pins or wires differ from release 1.1's, a report for the run record
 .PHONY: eco-clock-routes
