@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from check_common import CheckError, read_used_spares, spare_faults
+
 TARGET_PERCENT = 92.0
 GATE_CELLS = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
 # The bond pads have no timing view and only join the pad cells' pad pins.
@@ -251,7 +253,14 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", help="Liberty file (default: the kit's typical views)")
     parser.add_argument("--groups", type=int, default=8, help="ungated groups to print")
+    parser.add_argument("--used-spares", help="spare cells that the ECO connected, one name a line")
     arguments = parser.parse_args()
+    try:
+        used = read_used_spares(arguments.used_spares)
+    except CheckError as error:
+        fail(str(error))
+    if arguments.used_spares:
+        print(f"check_clock_gating: {len(used)} used spares listed in {arguments.used_spares}")
 
     # read the libraries
     cells = {}
@@ -294,7 +303,7 @@ def main():
             if cell["pins"][pin] == "output":
                 for net in nets:
                     drivers[netlist.resolve(net)] = (name, cell_name, pin)
-        if cell["clock_pin"] and name.startswith("spare_"):
+        if cell["clock_pin"] and name.startswith("spare_") and name not in used:
             spares += 1
             continue
         if cell["clock_pin"]:
@@ -303,6 +312,30 @@ def main():
             flops.append((name, cell_name, connections[cell["clock_pin"]][0]))
     if unknown:
         fail(f"cells with no Liberty view: {dict(unknown)}")
+
+    # only the spares that the ECO connected may drive a net
+    loads = collections.Counter()
+    for cell_name, name, connections in netlist.instances:
+        for pin, nets in connections.items():
+            if cell_name in cells and cells[cell_name]["pins"].get(pin) == "input":
+                loads.update(netlist.resolve(net) for net in nets)
+    spare_names = []
+    driving = []
+    for cell_name, name, connections in netlist.instances:
+        if not name.startswith("spare_"):
+            continue
+        spare_names.append(name)
+        for pin, nets in connections.items():
+            if cells[cell_name]["pins"][pin] == "output":
+                driving += [(name, pin, net, loads[netlist.resolve(net)]) for net in nets]
+    for name, pin, net, count in driving:
+        if name in used:
+            print(f"  used spare {name} pin {pin} drives {net} ({count} loads)")
+    faults = spare_faults(spare_names, driving, used)
+    for fault in faults[:10]:
+        print(f"  {fault}")
+    if faults:
+        fail(f"{len(faults)} faults in the spare cells")
     if not flops:
         fail("no flip-flops in the netlist")
     inputs = {name: next(pin for pin, direction in cells[cell]["pins"].items() if direction == "input")

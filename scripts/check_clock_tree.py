@@ -6,6 +6,8 @@ import os
 import subprocess
 import sys
 
+from check_common import CheckError, read_used_spares, spare_faults
+
 MAX_INSERTION_NS = 3.5
 MAX_SKEW_NS = 0.6
 MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -77,6 +79,7 @@ def read_arrivals(path):
     header = {}
     sinks = []
     spare_outputs = []
+    used_spares = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -84,8 +87,10 @@ def read_arrivals(path):
                 header[fields[0]] = fields[1]
             elif fields[0] == "spares" and len(fields) == 3 and fields[1].isdigit() and fields[2].isdigit():
                 header["spares"] = (int(fields[1]), int(fields[2]))
-            elif fields[0] == "spare_output" and len(fields) == 4 and fields[3].isdigit():
-                spare_outputs.append((fields[1], fields[2], int(fields[3])))
+            elif fields[0] == "spare_output" and len(fields) == 5 and fields[4].isdigit():
+                spare_outputs.append((fields[1], fields[2], fields[3], int(fields[4])))
+            elif fields[0] == "used_spare" and len(fields) == 3 and fields[2] in ("0", "1"):
+                used_spares.append((fields[1], fields[2] == "1"))
             elif fields[0] == "sink" and len(fields) == 6:
                 kind, pin, nominal, derated, others = fields[1:]
                 try:
@@ -100,6 +105,7 @@ def read_arrivals(path):
         if key not in header:
             stop(f"{path} has no {key} line")
     header["spare_outputs"] = spare_outputs
+    header["used_spares"] = used_spares
     return header, sinks
 
 
@@ -120,13 +126,23 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--worst", type=int, default=3)
+    parser.add_argument("--used-spares", help="spare cells that the ECO connected, one name a line")
     arguments = parser.parse_args()
     modes = arguments.mode or MODES
     corners = arguments.corner or ["slow", "typical", "fast"]
     os.makedirs(arguments.scratch, exist_ok=True)
 
+    # read the spares that the ECO connected
+    try:
+        used = read_used_spares(arguments.used_spares)
+    except CheckError as error:
+        stop(str(error))
+    if arguments.used_spares:
+        print(f"check_clock_tree: {len(used)} used spares listed in {arguments.used_spares}")
+
     # choose the layout and its parasitics
-    environment = dict(os.environ, CLOCK_NAME=arguments.clock, CLOCK_MACRO=MACRO, CLOCK_SET_RC=SET_RC)
+    environment = dict(os.environ, CLOCK_NAME=arguments.clock, CLOCK_MACRO=MACRO, CLOCK_SET_RC=SET_RC,
+                       CLOCK_USED_SPARES=" ".join(used))
     if arguments.netlist:
         if not os.path.isfile(arguments.netlist):
             stop(f"no netlist {arguments.netlist}")
@@ -167,9 +183,14 @@ def main():
         header, _ = read_arrivals(first)
         cells, registers = header["spares"]
         print(f"check_clock_tree: {cells} spare instances left out, {registers} of them registers")
-        for pin, net, loads in header["spare_outputs"][:10]:
-            print(f"    {pin} drives {net} ({loads} loads)")
-        check(not header["spare_outputs"], f"{len(header['spare_outputs'])} spare output pins connected to a net")
+        present = {name for name, found in header["used_spares"] if found}
+        for name, pin, net, loads in header["spare_outputs"]:
+            if name in used:
+                print(f"    used spare {name}/{pin} drives {net} ({loads} loads)")
+        faults = spare_faults(present, header["spare_outputs"], used)
+        for fault in faults[:10]:
+            print(f"    {fault}")
+        check(not faults, f"{len(faults)} faults in the spare cells")
 
     # judge each mode and corner
     table = []

@@ -1,5 +1,6 @@
 # Shared helpers of the check scripts
 
+import re
 import subprocess
 from pathlib import Path
 
@@ -32,3 +33,38 @@ def run_check(check, options, say):
     except CheckError as error:
         say(f"FAIL {error}")
         return 1
+
+
+def read_used_spares(path):
+    # An absent list means that no spare is used, but a list that is named must exist.
+    if path is None:
+        return []
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"used-spares list {path} is missing")
+    names = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if not re.fullmatch(r"spare_\w+", text):
+            raise CheckError(f"{path}:{number}: '{text}' is not the name of a spare cell")
+        if text not in names:
+            names.append(text)
+    return names
+
+
+def spare_faults(spares, driving, used):
+    # The spares are the names of the spare cells in the design, and driving holds (cell, pin,
+    # net, loads) for every spare output on a net.
+    faults = []
+    connected = {name for name, _, _, _ in driving}
+    for name, pin, net, loads in driving:
+        if name not in used:
+            faults.append(f"spare {name} pin {pin} drives {net} ({loads} loads) but is not listed as used")
+    for name in used:
+        if name not in spares:
+            faults.append(f"used spare {name} is not in the design")
+        elif name not in connected:
+            faults.append(f"used spare {name} drives no net")
+    return faults

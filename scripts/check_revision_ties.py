@@ -10,6 +10,7 @@ BITS = 16
 MAX_DISTANCE_UM = 5.0
 TIES = {"high": ("sg13g2_tiehi", "L_HI"), "low": ("sg13g2_tielo", "L_LO")}
 OTHER = {"high": "low", "low": "high"}
+TIE_PINS = {cell: pin for cell, pin in TIES.values()}
 KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
                        "sg13g2_stdcell.lef")
 
@@ -118,8 +119,12 @@ def main():
     parser = argparse.ArgumentParser(description="layout revision tie pairs of the final DEF")
     parser.add_argument("def_file")
     parser.add_argument("--lef", default=KIT_LEF, help="LEF with the tie cell sizes")
-    parser.add_argument("--value", help="revision value that the bits must give, for example 0x0102")
+    parser.add_argument("--value", required=True, help="revision value that the bits must give, for example 0x0102")
     arguments = parser.parse_args()
+    try:
+        expected = int(arguments.value, 0)
+    except ValueError:
+        stop(f"cannot read the value {arguments.value}")
     for path in (arguments.def_file, arguments.lef):
         if not os.path.isfile(path):
             stop(f"{path} is missing")
@@ -141,66 +146,71 @@ def main():
     failures = [f"{tie['name']} has bit {bit}, outside 0 to {BITS - 1}" for (bit, _, _), tie in ties.items() if bit >= BITS]
     value = 0
     pairs = 0
-    print(f"{'bit':>3}  {'value':5}  {'drive x, y (um)':>20}  {'other x, y (um)':>20}  {'apart (um)':>10}  net")
+    print(f"{'bit':>3}  {'pair':5}  {'driver':8}  {'driver x, y (um)':>20}  {'open x, y (um)':>20}  {'apart (um)':>10}  net")
     for bit in range(BITS):
         levels = [level for level in TIES if (bit, level, "drive") in ties or (bit, level, "other") in ties]
         if len(levels) != 1:
             failures.append(f"bit {bit}: {'no tie pair' if not levels else 'both a g_high and a g_low pair'}")
-            print(f"{bit:>3}  {'-':5}  {'missing':>20}")
+            print(f"{bit:>3}  {'-':5}  missing")
             continue
         level = levels[0]
-        drive = ties.get((bit, level, "drive"))
-        other = ties.get((bit, level, "other"))
+        pair = {"u_drive": ties.get((bit, level, "drive")), "u_other": ties.get((bit, level, "other"))}
+        wanted = {"u_drive": TIES[level][0], "u_other": TIES[OTHER[level]][0]}
         problems = []
-        if drive is None:
-            problems.append("no u_drive")
-        elif drive["cell"] != TIES[level][0]:
-            problems.append(f"u_drive is a {drive['cell']}, not a {TIES[level][0]}")
-        if other is None:
-            problems.append("no u_other")
-        elif other["cell"] != TIES[OTHER[level]][0]:
-            problems.append(f"u_other is a {other['cell']}, not a {TIES[OTHER[level]][0]}")
-        for role, tie in (("u_drive", drive), ("u_other", other)):
-            if tie is not None and tie["place"] is None:
+        for role, tie in pair.items():
+            if tie is None:
+                problems.append(f"no {role}")
+            elif tie["cell"] != wanted[role]:
+                problems.append(f"{role} is a {tie['cell']}, not a {wanted[role]}")
+            elif tie["place"] is None:
                 problems.append(f"{role} is not placed")
         if problems:
             failures += [f"bit {bit}: {problem}" for problem in problems]
             print(f"{bit:>3}  {level:5}  {', '.join(problems)}")
             continue
 
-        # the drive must reach a load, and the other cell none
-        net, loads = pin_nets.get((drive["name"], TIES[level][1]), (None, 0))
-        if net is None or loads == 0:
-            failures.append(f"bit {bit}: {drive['name']} drives no load")
-        elif not net.endswith(f"revision[{bit}]"):
-            failures.append(f"bit {bit}: {drive['name']} drives {net}, not revision[{bit}]")
-        _, other_loads = pin_nets.get((other["name"], TIES[OTHER[level]][1]), (None, 0))
-        if other_loads:
-            failures.append(f"bit {bit}: {other['name']} drives {other_loads} loads")
+        # Either tie of the pair may drive the bit, because a metal-only change moves the bit to
+        # the other cell. The one that does not must be open.
+        outputs = {role: pin_nets.get((tie["name"], TIE_PINS[tie["cell"]]), (None, 0)) for role, tie in pair.items()}
+        drivers = [role for role, (net, _) in outputs.items() if net is not None and net.endswith(f"revision[{bit}]")]
+        if len(drivers) != 1:
+            found = ", ".join(f"{pair[role]['name']} drives {net}" for role, (net, _) in outputs.items() if net)
+            failures.append(f"bit {bit}: {'no tie' if not drivers else 'both ties'} of the pair drive revision[{bit}]"
+                            + (f" ({found})" if found else ""))
+            print(f"{bit:>3}  {level:5}  {'no tie' if not drivers else 'both ties'} on revision[{bit}]")
+            continue
+        role = drivers[0]
+        open_role = "u_other" if role == "u_drive" else "u_drive"
+        driver, open_tie = pair[role], pair[open_role]
+        net, loads = outputs[role]
+        if loads == 0:
+            failures.append(f"bit {bit}: {driver['name']} drives no load")
+        if outputs[open_role][0] is not None:
+            failures.append(f"bit {bit}: {open_tie['name']} is not open, its output is on {outputs[open_role][0]}")
 
         # the pair must share a row and lie close
-        drive_x, drive_y, drive_row = centre(drive, sizes, units)
-        other_x, other_y, other_row = centre(other, sizes, units)
-        apart = ((drive_x - other_x) ** 2 + (drive_y - other_y) ** 2) ** 0.5
-        if drive_row != other_row:
-            failures.append(f"bit {bit}: u_drive and u_other lie on different rows ({drive_y:.2f} and {other_y:.2f} um)")
+        driver_x, driver_y, driver_row = centre(driver, sizes, units)
+        open_x, open_y, open_row = centre(open_tie, sizes, units)
+        apart = ((driver_x - open_x) ** 2 + (driver_y - open_y) ** 2) ** 0.5
+        if driver_row != open_row:
+            failures.append(f"bit {bit}: u_drive and u_other lie on different rows ({driver_y:.2f} and {open_y:.2f} um)")
         elif apart > MAX_DISTANCE_UM:
             failures.append(f"bit {bit}: u_drive and u_other are {apart:.2f} um apart, at most {MAX_DISTANCE_UM} um")
         else:
             pairs += 1
-        value |= (level == "high") << bit
-        print(f"{bit:>3}  {level:5}  {drive_x:9.2f}, {drive_y:8.2f}  {other_x:9.2f}, {other_y:8.2f}  {apart:10.2f}  "
-              f"{net or '-'} ({loads} loads)")
+        value |= (driver["cell"] == TIES["high"][0]) << bit
+        print(f"{bit:>3}  {level:5}  {role:8}  {driver_x:9.2f}, {driver_y:8.2f}  {open_x:9.2f}, {open_y:8.2f}  "
+              f"{apart:10.2f}  {net} ({loads} loads)")
 
     # summarize
-    say(f"{pairs} of {BITS} pairs side by side, value 0x{value:04x} from the tie names")
-    if arguments.value is not None and value != int(arguments.value, 0):
-        failures.append(f"the ties give 0x{value:04x}, expected {arguments.value}")
+    say(f"{pairs} of {BITS} pairs side by side, value 0x{value:04x} from the driving tie cells")
+    if value != expected:
+        failures.append(f"the ties give 0x{value:04x}, expected 0x{expected:04x}")
     for failure in failures:
         say(f"FAIL {failure}")
     if failures:
         stop(f"{len(failures)} faults in the revision ties")
-    say(f"PASS {BITS} revision tie pairs")
+    say(f"PASS {BITS} revision tie pairs give 0x{value:04x}")
     return 0
 
 

@@ -9,6 +9,10 @@ CHECK_CONFIG ?= flow/config.mk
 CHECK_SDC ?= flow/sdc
 CHECK_SCRATCH ?= build
 
+# Spares that an ECO connected, one name a line. Without a list every spare must be open.
+CHECK_USED_SPARES ?=
+USED_SPARES_OPTION = $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES))
+
 -include scripts/checks_sim.mk
 -include scripts/checks_layout.mk
 
@@ -33,8 +37,19 @@ own-checks: $(SIM_CHECKS) $(LAYOUT_CHECKS) $(CHECK_EXTRA)
 # own so that it can run beside release 1.1's checks.
 ECO_CHECK_SETTINGS := CHECK_BUILD=build/newburgh_eco CHECK_SIGNOFF=build/signoff/newburgh_eco \
 	CHECK_DESIGN=build/newburgh_eco/design.json CHECK_RTL=build/newburgh_eco/src/rtl \
-	CHECK_SCRATCH=build/checks_eco CHECK_EXTRA="$(LAYOUT_CHECKS_ECO)"
+	CHECK_SCRATCH=build/checks_eco CHECK_EXTRA="$(LAYOUT_CHECKS_ECO)" REVISION_VALUE=0x0102
 
 .PHONY: own-checks-eco
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
+
+# Release 1.3 is a metal-only change of release 1.2 that connects some of its spares, which the
+# ECO stage lists in used_spares.txt.
+ECO13_CHECK_SETTINGS := CHECK_BUILD=build/newburgh_eco13 CHECK_SIGNOFF=build/signoff/newburgh_eco13 \
+	CHECK_DESIGN=build/newburgh_eco13/design.json CHECK_RTL=build/newburgh_eco13/src/rtl \
+	CHECK_SCRATCH=build/checks_eco13 CHECK_EXTRA="$(LAYOUT_CHECKS_ECO)" REVISION_VALUE=0x0103 \
+	CHECK_USED_SPARES=build/newburgh_eco13/used_spares.txt
+
+.PHONY: own-checks-eco13
+own-checks-eco13:
+	$(MAKE) --no-print-directory own-checks $(ECO13_CHECK_SETTINGS)

@@ -15,7 +15,7 @@ layout-floorplan:
 layout-clock-tree:
 	@mkdir -p $(LAYOUT_SCRATCH)
 	python3 scripts/check_clock_tree.py --stage-dir $(LAYOUT_STAGES) --sdc-dir $(CHECK_SDC) \
-		--spef-dir $(CHECK_SIGNOFF)/parasitics --scratch $(LAYOUT_SCRATCH)/clock_tree --jobs 4
+		--spef-dir $(CHECK_SIGNOFF)/parasitics --scratch $(LAYOUT_SCRATCH)/clock_tree --jobs 4 $(USED_SPARES_OPTION)
 
 # Read the final netlist once the layout is finished, and the synthesized one before that.
 layout-clock-gating:
@@ -25,10 +25,10 @@ layout-clock-gating:
 		CHECK_DATABASE=$(LAYOUT_STAGES)/final.odb CHECK_NETLIST=$(LAYOUT_SCRATCH)/final.v \
 			openroad -no_init -no_splash -exit scripts/write_check_views.tcl >$(LAYOUT_SCRATCH)/final_netlist.log 2>&1 \
 			|| { echo "layout-clock-gating: FAIL writing the netlist, see $(LAYOUT_SCRATCH)/final_netlist.log"; exit 1; }; \
-		python3 scripts/check_clock_gating.py $(LAYOUT_SCRATCH)/final.v; \
+		python3 scripts/check_clock_gating.py $(LAYOUT_SCRATCH)/final.v $(USED_SPARES_OPTION); \
 	else \
 		echo "layout-clock-gating: no $(LAYOUT_STAGES)/final.odb yet, reading $(LAYOUT_STAGES)/synth.v"; \
-		python3 scripts/check_clock_gating.py $(LAYOUT_STAGES)/synth.v; \
+		python3 scripts/check_clock_gating.py $(LAYOUT_STAGES)/synth.v $(USED_SPARES_OPTION); \
 	fi
 
 # Check the GDS once it exists, and the power grid of the floorplan before that.
@@ -45,10 +45,12 @@ layout-topmetal2:
 		$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(LAYOUT_SCRATCH)/floorplan.def --top newburgh_chip; \
 	fi
 
-# Revision tie pairs of the ECO, which release 1.1 does not have
+# Revision tie pairs of the ECOs, which release 1.1 does not have. Each release names its own
+# value, so that a run without one fails.
 LAYOUT_CHECKS_ECO := layout-revision-ties
-REVISION_VALUE ?= 0x0102
+REVISION_VALUE ?=
 .PHONY: $(LAYOUT_CHECKS_ECO)
 
 layout-revision-ties:
+	@test -n "$(REVISION_VALUE)" || { echo "layout-revision-ties: FAIL no REVISION_VALUE given"; exit 1; }
 	python3 scripts/check_revision_ties.py $(LAYOUT_STAGES)/final.def --value $(REVISION_VALUE)

@@ -14,7 +14,7 @@ reset-xcheck:
 
 # shift through every stitched chain
 scan-flush:
-	python3 scripts/scan_flush.py --build $(CHECK_BUILD) --work $(SIM_SCRATCH)/scan
+	python3 scripts/scan_flush.py --build $(CHECK_BUILD) --work $(SIM_SCRATCH)/scan $(USED_SPARES_OPTION)
 
 # March C- of all twelve macros over SPI, then again with one data bit of B2.1 stuck, which must
 # fail on that macro alone

@@ -50,11 +50,23 @@ if {[llength $clock] != 1} {
 set fall_time [expr {[lindex [$clock waveform] 1] * 1e9}]
 puts $output "period\t[$clock period]"
 
-# set the spare cells aside and list every output pin of theirs that is connected
+# Set the unused spare cells aside and list every connected spare output. The spares that the
+# ECO connected come in CLOCK_USED_SPARES and stay in the design as ordinary cells.
+set used_spares {}
+if {[info exists ::env(CLOCK_USED_SPARES)]} {
+  set used_spares $::env(CLOCK_USED_SPARES)
+}
 set spare_cells 0
 set spare_registers 0
+set found_used {}
 foreach cell [get_cells -quiet spare_*] {
-  incr spare_cells
+  set name [get_full_name $cell]
+  set used [expr {$name in $used_spares}]
+  if {$used} {
+    lappend found_used $name
+  } else {
+    incr spare_cells
+  }
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
     # An open output gives the name NULL rather than an empty list.
     set net [get_nets -quiet -of_objects $pin]
@@ -63,15 +75,19 @@ foreach cell [get_cells -quiet spare_*] {
     }
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-    puts $output "spare_output\t[get_full_name $pin]\t[get_full_name $net]\t$loads"
+    puts $output "spare_output\t$name\t[get_property $pin lib_pin_name]\t[get_full_name $net]\t$loads"
   }
+}
+foreach name $used_spares {
+  puts $output "used_spare\t$name\t[expr {$name in $found_used}]"
 }
 
 # collect every register clock pin and the macro clock pins
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[string match spare_* [get_full_name $cell]]} {
+  set name [get_full_name $cell]
+  if {[string match spare_* $name] && $name ni $used_spares} {
     incr spare_registers
     continue
   }

@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_common import ROOT, CheckError, progress, run, run_check  # noqa: E402
+from check_common import ROOT, CheckError, progress, read_used_spares, run, run_check, spare_faults  # noqa: E402
 from sim_models import netlist_from_database, write_cell_models  # noqa: E402
 
 say = progress("scan_flush")
@@ -107,12 +107,13 @@ def read_cell_pins(liberty):
     return directions, kinds
 
 
-def set_spares_aside(cells, pins, directions):
-    # take the spare cells out of the netlist, and report any output pin of theirs on a net
+def set_spares_aside(cells, pins, directions, used):
+    # Take the unused spare cells out of the netlist and list every spare output on a net. The
+    # spares that the ECO connected stay as ordinary cells.
     spares = sorted(name for name in cells if name.startswith("spare_"))
     loads = {}
     for name, cell in cells.items():
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             continue
         for pin, net in pins[name].items():
             if directions.get(cell, {}).get(pin) != "output":
@@ -125,10 +126,12 @@ def set_spares_aside(cells, pins, directions):
         for pin, net in pins[name].items():
             if directions[cell].get(pin) == "output":
                 driving.append((name, pin, net, loads.get(net, 0)))
+    faults = spare_faults(spares, driving, used)
     for name in spares:
-        del cells[name]
-        del pins[name]
-    return spares, driving
+        if name not in used:
+            del cells[name]
+            del pins[name]
+    return spares, driving, faults
 
 
 def trace_scan_enable(cells, pins, ports, aliases, directions, kinds):
@@ -325,16 +328,22 @@ def check(options):
             raise CheckError(str(error))
     say(f"chains from {chain_file}, netlist {netlist}")
 
-    # set the spare cells aside, none of which may drive a net
+    # set the unused spare cells aside, none of which may drive a net
+    used = read_used_spares(options.used_spares)
+    if options.used_spares:
+        say(f"{len(used)} used spares listed in {options.used_spares}")
     chains = read_chains(chain_file)
     instances, pins, ports, aliases = read_netlist(netlist)
     directions, kinds = read_cell_pins(LIBERTY)
-    spares, driving = set_spares_aside(instances, pins, directions)
-    say(f"{len(spares)} spare instances left out")
-    for name, pin, net, loads in driving[:10]:
-        say(f"FAIL spare {name} pin {pin} drives {net} ({loads} loads)")
-    if driving:
-        raise CheckError(f"{len(driving)} spare output pins are connected to a net")
+    spares, driving, faults = set_spares_aside(instances, pins, directions, used)
+    say(f"{sum(name not in used for name in spares)} spare instances left out")
+    for name, pin, net, loads in driving:
+        if name in used:
+            say(f"used spare {name} pin {pin} drives {net} ({loads} loads)")
+    for fault in faults[:10]:
+        say(f"FAIL {fault}")
+    if faults:
+        raise CheckError(f"{len(faults)} faults in the spare cells")
 
     # compare the chain file with the netlist
     lengths = []
@@ -443,6 +452,7 @@ def main():
     parser.add_argument("--macros", type=int, default=12, help="macro instances that the netlist must hold")
     parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "scan"))
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares", help="spare cells that the ECO connected, one name a line")
     parser.add_argument("--trace-only", action="store_true",
                         help="check the scan enable tree and stop before the simulation")
     options = parser.parse_args()
