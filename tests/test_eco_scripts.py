@@ -4,6 +4,8 @@ import os
 import subprocess
 import sys
 
+from case_netlists import cut_from, read, write
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 LIBERTY = "/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -17,7 +19,17 @@ def run(arguments):
 
 def test_cones_find_only_the_changed_function(tmp_path):
     # The same function mapped to other gates is not a change; a new function is.
-    result = run(["flow/scripts/eco_cones.py", "--old", f"{CASES}/eco_cones/old.v", "--new", f"{CASES}/eco_cones/new.v",
+    new = write(tmp_path, "new.v", cut_from(read("eco_cones/old.v"), "wire n0;", [
+        "wire m0;",
+        "wire m1;",
+        "wire m2;",
+        "sg13g2_and2_1 _20_ (.A(b), .B(a), .X(m0));",
+        "sg13g2_dfrbpq_1 \\u_unit.same$_DFF_PP_  (.CLK(clk), .D(m0), .Q(q0), .RESET_B(1'h1));",
+        "sg13g2_or2_1 _21_ (.A(a), .B(c), .X(m1));",
+        "sg13g2_buf_1 _22_ (.A(m1), .X(m2));",
+        "sg13g2_dfrbpq_1 \\u_unit.changed$_DFF_PP_  (.CLK(clk), .D(m2), .Q(q1), .RESET_B(1'h1));",
+    ]))
+    result = run(["flow/scripts/eco_cones.py", "--old", f"{CASES}/eco_cones/old.v", "--new", str(new),
                   "--liberty", LIBERTY, "--out", str(tmp_path / "cones.json"), "--tcl", str(tmp_path / "cones.tcl")])
     assert result.returncode == 0
     assert "1 endpoints changed or new" in result.stdout
