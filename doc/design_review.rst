@@ -271,3 +271,62 @@ copy.
        ``scripts/report_clock_routes.py`` lists every clock net whose pins or wires differ from
        release 1.1's. The other nets were not held and the leaves were not balanced again.
      - ``make own-checks-eco``, ``make eco-clock-routes``
+
+Release 1.3 change
+------------------
+
+Rows R10 to R14 are the faults that the review of the change plan of release 1.3
+(``doc/specification.rst``, Release 1.3 change, with the counter rules of ``doc/interface.rst``)
+showed, each with its failing case. The bench runs below are those of ``signoff run
+signoff/newburgh_eco13.toml --only bench`` on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R10
+     - Keeping the write clear and counting only the increment of the clear's own cycle still
+       loses every event between the host's read and its write. At 20 MHz that gap is about 2.9 us,
+       some 285 core cycles, so a test that sums the counts read against the events made cannot
+       pass.
+     - high
+     - The read clears the counter in the cycle in which it captures the value, an increment in
+       that cycle leaves the counter at 1, and writes to 0x0A and 0x0B are ignored.
+     - ``+test=clear_on_read`` (the counts read add up to the events made)
+   * - R11
+     - The own checks fail on a used spare and on the moved revision tie.
+       ``scripts/clock_arrivals.tcl`` with ``scripts/check_clock_tree.py``, and
+       ``scripts/scan_flush.py``, fail on any spare whose output drives a net, and the scan flush
+       removes the spares before it traces. ``scripts/check_revision_ties.py`` reads the bit's
+       value from the pair's name and fails when ``u_other`` drives.
+     - high
+     - The ECO stage writes the spares that it used to ``build/newburgh_eco13/used_spares.txt``.
+       The checks accept a driving spare only when it is listed, and the scan flush keeps the
+       listed cells. The revision check takes whichever tie of a pair drives ``revision[N]``,
+       requires the other open and beside it, reads the value from the driving cell, and runs
+       with 0x0103 on release 1.3.
+     - bad cases in ``tests/cases`` (bit 0 moved to its other tie, one listed and one unlisted
+       driving spare), and the own checks on release 1.3's database
+   * - R12
+     - A sign-off skew goal at release 1.2's 1.718 ns would fail a successful return to release
+       1.1's clock wires, which measured 1.724 ns in run r018.
+     - high
+     - The goals keep release 1.2's bounds, with the skew as sign-off measures it at 1.77 ns.
+     - ``goals`` check of ``signoff/newburgh_eco13.toml``
+   * - R13
+     - The spares and the revision ties are ``dont_touch``, so connecting or disconnecting one of
+       their pins stops the edit.
+     - low
+     - The edit clears ``dont_touch`` on the cells and nets that it edits and sets it again
+       before it writes the database.
+     - the ECO edit stage (``flow/scripts/metal_eco_edit.py``)
+   * - R14
+     - Increments are dropped at 0xFFFF, so a conservation sum that reaches saturation fails.
+     - low
+     - The conservation test starts well below saturation, and saturation is tested on its own.
+     - ``+test=clear_on_read``

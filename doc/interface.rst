@@ -246,7 +246,8 @@ a rising edge, so that you sample ``spi_miso`` on the next rising edge.
 
 The read data are the register's value about 40 ns after edge 7. A write
 takes effect within 60 ns after edge 31. A transfer that ends with fewer than
-32 edges does nothing, and edges after the 32nd are ignored. ``spi_csn`` must
+32 edges does nothing, except a read of ``FRAME_ERRORS`` or ``LOST`` in release 1.3 that has
+reached edge 7 (see `Error counters`_). Edges after the 32nd are ignored. ``spi_csn`` must
 be high for at least 100 ns between transfers, and the first rising edge must
 come at least 25 ns after ``spi_csn`` falls.
 
@@ -322,12 +323,12 @@ as 0.
        completes), bit 2 BIST running, bit 3 BIST done, bit 4 BIST passed
    * - 0x0A
      - ``FRAME_ERRORS``
-     - read, write clears
+     - read clears, writes ignored
      - 0x0000
      - frame errors, saturating at 0xFFFF
    * - 0x0B
      - ``LOST``
-     - read, write clears
+     - read clears, writes ignored
      - 0x0000
      - samples lost to a full FIFO, saturating at 0xFFFF
    * - 0x0C
@@ -350,16 +351,36 @@ as 0.
    * - 0x0F
      - ``REVISION``
      - read
-     - 0x0102
+     - 0x0103
      - layout revision, bits 15 to 8 major and bits 7 to 0 minor (release
        1.2)
 
 ``OPTIONS`` and ``REVISION`` are new in release 1.2. Releases 1.0 and 1.1 have
 no register at 0x0E and 0x0F, so both read 0 there as unused addresses. A
 ``REVISION`` of 0 therefore tells you that the chip is release 1.1 or older.
+Release 1.2 reads 0x0102 and release 1.3 reads 0x0103. The access of ``FRAME_ERRORS`` and
+``LOST`` in the table is that of release 1.3. Release 1.2 and older clear them on a write
+instead.
 
-A frame error or a lost sample is counted within 200 ns of the second beat of
-its sample.
+Error counters
+~~~~~~~~~~~~~~
+
+``FRAME_ERRORS`` counts frame errors (see `Ramp acceptance`_) and ``LOST``
+counts lost samples. A frame error or a lost sample is counted within 200 ns of the second beat of
+its sample. A saturated counter counts no further event until it is cleared.
+
+In release 1.3 a read clears the counter that it reads. The chip captures the read data in one
+``clk`` cycle, about 40 ns after edge 7 of the read, and the counter restarts in that same cycle.
+An event in that cycle is not in the value that you read, and it leaves the counter at 1, so
+your next read returns it. Below saturation the counts that you read therefore add up to the
+events. Writes to 0x0A and 0x0B are ignored, so a host written for release 1.2, which reads
+a counter and then writes it to clear it, loses no count on release 1.3. A read that stops after
+edge 7 but before edge 31 still clears the counter, and its count is lost, so always complete
+the 32 edges of a counter read.
+
+In release 1.2 and older a read leaves the counter as it is, and a write to 0x0A or 0x0B clears
+it at the end of the write. Events counted between your read and that write are cleared unread,
+and a clear in the cycle of an increment wins.
 
 Settings
 ~~~~~~~~
@@ -419,9 +440,18 @@ Requests that meet
    * - a commit and a ramp start in the same cycle
      - the commit applies from the next ramp start
    * - a read of ``FRAME_ERRORS`` or ``LOST`` in the cycle of an increment
+       (release 1.3)
+     - the read returns the count before the increment, and the counter restarts at 1
+   * - a read of ``FRAME_ERRORS`` or ``LOST`` at 0xFFFF in the cycle of an
+       increment (release 1.3)
+     - the read returns 0xFFFF, and the counter restarts at 1
+   * - a write to ``FRAME_ERRORS`` or ``LOST`` (release 1.3)
+     - ignored, and the count is kept
+   * - a read of ``FRAME_ERRORS`` or ``LOST`` in the cycle of an increment
+       (release 1.2 and older)
      - the read returns the value before or after it; the order is free
    * - a write that clears ``FRAME_ERRORS`` or ``LOST`` in the cycle of an
-       increment
+       increment (release 1.2 and older)
      - the counter reads 0 afterwards; the clear wins
    * - ``OPTIONS`` written mid-ramp
      - the ramp in progress keeps its ``JUMP_OFF`` to its last read; the new
@@ -430,7 +460,7 @@ Requests that meet
      - one commit, which takes ``OPTIONS`` as written before the ramp start
        that takes it; samples already in the pipeline keep the old value
    * - a write to ``REVISION``
-     - ignored; ``REVISION`` still reads 0x0102
+     - ignored, and ``REVISION`` still reads 0x0102 in release 1.2 and 0x0103 in release 1.3
    * - a setting written in the cycle of the ramp start that takes a waiting
        commit
      - the working set takes the value from before the write; the new value

@@ -335,6 +335,37 @@ fast corner. The advance is therefore set to 0.1 ns, which keeps the macros insi
 of the registers, and the repair stage gives the inputs the hold that the 0.2 ns costs, with a
 delay cell beside each SRAM pin short of 0.15 ns.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion is the arrival of the latest ``clk`` sink, measured from the ``clk`` pad on the routed
+tree with extracted parasitics. The 3.5 ns limit applies to the propagated arrival at the slow
+corner without the sign-off derate. ``scripts/check_clock_tree.py`` judges that figure in every
+mode and prints the arrival with the late derate (1.05) beside it for information. The derate is
+an on-chip variation margin, which the sign-off timing checks already apply to every setup and
+hold path that the tree clocks. The insertion limit bounds the nominal delay of the tree, so it
+is not derated a second time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release (run)
+     - latest sink, slow corner
+     - with the late derate
+   * - 1.1 (r018)
+     - 3.300 ns
+     - 3.465 ns
+   * - 1.2 (r020)
+     - 3.358 ns
+     - 3.526 ns
+   * - 1.3 (r021)
+     - (figure from run r021)
+     - (figure from run r021)
+
+In releases 1.1 and 1.2 the latest sink is the alley register
+``u_core.u_band_south.capture[0][95]``. Release 1.2 meets the limit by this rule, although its
+derated figure is over 3.5 ns (review row R9).
+
 Resets
 ------
 
@@ -685,3 +716,277 @@ does.
 The spares and ties add about 0.1 points of utilization against the 52% target, and the
 copied cones stay on paths with more than 5 ns of setup slack. The sign-off configuration's
 goals bound the cells added, the setup and hold slack and the skew.
+
+Release 1.3 change
+------------------
+
+Release 1.3 is a metal-only ECO of release 1.2's final database (run r020, commit ad1e577). It
+makes three changes: ``FRAME_ERRORS`` and ``LOST`` are cleared by a read instead of a write,
+``REVISION`` reads 0x0103, and the 37 clock nets that release 1.2's route moved get their release
+1.1 wires back. Every cell of release 1.2, fillers included, keeps its master, place and
+orientation, and only metal and via layers change. ``eco/rtl_1_3.patch`` holds the RTL change and
+is applied to the copy in ``build/newburgh_eco13/src`` after release 1.2's patches.
+``flow/scripts/metal_eco_edit.py`` edits the netlist and the wires, and
+``flow/scripts/metal_eco_route.py`` routes the nets that the edit changed.
+``signoff/newburgh_eco13.toml`` signs the result off against the same limits.
+
+Counters cleared on read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.2 a write clears ``FRAME_ERRORS`` or ``LOST``, and that write comes in an SPI
+transfer of its own after the read. At 20 MHz the shortest time from the read's capture of the
+count to the clear is about 2.9 us. It is made up of the rest of the read transfer, 100 ns with
+``spi_csn`` high, 25 ns to the first edge and the write transfer up to its clear. In those
+285 or so core cycles, up to about 140 frame errors can be counted and then cleared unread, and
+a clear in the cycle of an increment wins over the increment as well.
+
+In release 1.3 the read clears the counter in the core cycle in which it captures the value.
+That is the cycle in which the SPI slave's strobe ``register_read`` is high, at whose closing
+edge ``read_hold`` takes ``register_read_data``. At that edge the counter takes 1 when its event
+(``frame_error`` or ``sample_lost``) is high in the same cycle, and 0 otherwise. Writes to 0x0A
+and 0x0B are ignored. Saturation at 0xFFFF and every other behaviour stay as in release 1.2.
+What you see at the registers is given in :doc:`interface` (Error counters).
+
+Gates from spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new logic takes six of the nine cells of spare group 39 in the registers and SPI region,
+which stands at about (1229, 1427) um. The edit chooses, among the groups that have every needed
+kind free, the one whose ``sg13g2_nor2_1`` is nearest to the two write clear gates together.
+``spare_39_nor2_1`` is 55.1 um from the frame-error clear gate and 29.0 um from the lost clear
+gate, measured in x plus y between cell centres. ``spare_39_xor2_1``, ``spare_39_buf_1`` and
+``spare_39_dfrbp_1`` stay spare, with their inputs tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - inputs
+     - output
+     - function
+     - wire of the output net (um)
+   * - ``spare_39_inv_1``
+     - A ``u_core.register_read``
+     - Y ``eco13_read_n``
+     - NOT ``register_read``
+     - (figure from run r021)
+   * - ``spare_39_nor2_1``
+     - A ``eco13_read_n``, B ``_22268_``
+     - Y ``eco13_frame_errors_read_clear``
+     - a read of 0x0A
+     - (figure from run r021)
+   * - ``spare_39_a21oi_1``
+     - A1 and A2 ``eco13_read_n``, B1 ``_22338_``
+     - Y ``eco13_lost_read_clear``
+     - a read of 0x0B
+     - (figure from run r021)
+   * - ``spare_39_mux2_1``
+     - S ``eco13_frame_errors_read_clear``, A0 ``_01076_``, A1 ``u_core.frame_error``
+     - X ``eco13_frame_errors_next0``
+     - next value of ``frame_errors[0]``: ``frame_error`` in a read of 0x0A, else release
+       1.2's next value
+     - (figure from run r021)
+   * - ``spare_39_nand2_1``
+     - A ``eco13_lost_read_clear``, B ``u_core.sample_lost``
+     - Y ``eco13_lost_event_n``
+     - NOT (a read of 0x0B AND ``sample_lost``)
+     - (figure from run r021)
+   * - ``spare_39_o21ai_1``
+     - A1 ``u_core.u_registers.lost_samples[0]``, A2 ``eco13_lost_read_clear``, B1
+       ``eco13_lost_event_n``
+     - Y ``eco13_lost_next0``
+     - next value of ``lost_samples[0]``: ``sample_lost`` in a read of 0x0B, else NOT bit 0
+     - (figure from run r021)
+
+The gates read these nets of release 1.2. Each gains one load, except ``_01076_``, which hands
+the D pin of ``frame_errors[0]`` over to the mux's output and takes the mux's A0 instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - place of the driver (um)
+     - meaning
+   * - ``u_core.register_read``
+     - flop ``u_core.u_spi_slave.register_read``
+     - (1275.6, 1370.3)
+     - read strobe, high for one ``clk`` cycle per read
+   * - ``_22268_``
+     - inverter ``_43322_``
+     - (1257.4, 1457.2)
+     - inverse of the address decode of 0x0A
+   * - ``_22338_``
+     - inverter ``_43407_``
+     - (1286.2, 1442.1)
+     - inverse of the address decode of 0x0B
+   * - ``u_core.frame_error``
+     - flop ``u_core.u_issue.frame_error``
+     - (1231.9, 1589.5)
+     - a frame error in this cycle
+   * - ``u_core.sample_lost``
+     - flop ``u_core.u_input_unit.sample_lost``
+     - (1148.9, 1411.8)
+     - a lost sample in this cycle
+   * - ``_01076_``
+     - NOR2 ``_43402_``
+     -
+     - release 1.2's next value of ``frame_errors[0]``, the NOR of the bit and the buffered
+       clear
+   * - ``u_core.u_registers.lost_samples[0]``
+     - the flop of bit 0
+     -
+     - bit 0 of ``LOST``
+
+These pins of release 1.2 cells move to other nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - release 1.2 net
+     - release 1.3 net
+   * - ``place12505/A``, ``place12504/A``, ``_43388_/A``
+     - ``_22269_``, the write clear of ``FRAME_ERRORS`` from ``_43323_``
+     - ``eco13_frame_errors_read_clear``
+   * - ``place12503/A``, ``place12502/A``, ``_43475_/A``
+     - ``_22339_``, the write clear of ``LOST`` from ``_43408_``
+     - ``eco13_lost_read_clear``
+   * - D of ``u_core.u_registers.frame_errors[0]$_DFFE_PN0P_``
+     - ``_01076_``
+     - ``eco13_frame_errors_next0``
+   * - D of ``u_core.u_registers.lost_samples[0]$_DFFE_PN0P_``
+     - the output of its release 1.2 next-value gate
+     - ``eco13_lost_next0``
+   * - L_LO of ``u_core.u_registers.u_revision.g_bit[0].g_low.u_drive``
+     - ``u_core.u_registers.revision[0]``
+     - open
+   * - L_HI of ``u_core.u_registers.u_revision.g_bit[0].g_low.u_other``
+     - open
+     - ``u_core.u_registers.revision[0]``
+
+Moving the loads of the write clears changes more than bit 0. The buffers ``place12505`` and
+``place12502`` also drive the GATE inputs of the counters' clock gates (``sg13g2_slgcp_1``), so
+a read of 0x0A or 0x0B now opens its counter's gated clock. Bits 1 to 15 AND the inverse of the
+clear into their next values, so they load 0 at the read. Only bit 0 needs new gates, because an
+event in the read's cycle must leave it at 1. The old clear gates ``_43323_`` and ``_43408_``
+stay in place with outputs that drive no load.
+
+The spares and the revision ties are ``dont_touch``, and a pin of a ``dont_touch`` cell cannot
+be connected or disconnected. The edit therefore clears the mark on every cell and net that it
+edits and sets it again before it writes the database. It writes the six spares that it used to
+``build/newburgh_eco13/used_spares.txt``. The own clock tree check and the scan flush accept a
+spare whose output drives a net only when it is listed there, and the scan flush keeps the
+listed cells when it removes the other spares before its trace.
+
+Revision bit
+~~~~~~~~~~~~
+
+Only bit 0 differs between 0x0102 and 0x0103. Its net ``u_core.u_registers.revision[0]`` moves
+from the pair's tie-low cell ``u_drive`` (``sg13g2_tielo``, pin L_LO) to the tie-high cell
+``u_other`` (``sg13g2_tiehi``, pin L_HI), which stands beside it on the same row. ``u_drive`` is
+left with its output open, so the pair keeps both cells with their roles swapped.
+``scripts/check_revision_ties.py`` takes whichever tie of a pair drives ``revision[N]``, requires
+the other one open and beside it, reads the bit from the driving cell, and runs with 0x0103 on
+release 1.3.
+
+Clock wires of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's incremental route rerouted 37 clock nets whose pins did not change, among them the
+south band's trunks ``clock_free_band1_clk`` and ``clock_pipeline_band1_clk``, and so moved the
+latest sink from 3.300 to 3.358 ns (review row R9). ``flow/metal_eco_clock_nets.txt`` lists
+these nets. The edit gives each of them exactly its release 1.1 wire, copied wire by wire from
+release 1.1's final database, which ``make final`` builds. It stops when a net's pins differ
+between the two databases, when the edit itself changes the net, or when a release 1.1 wire
+meets a cell that release 1.1 does not have. The three leaf nets that took a new flop in release
+1.2 have other pins than in release 1.1, so they are not in the list.
+
+Routing
+~~~~~~~
+
+Two sets of nets are routed again. The first holds the nets that the edit changed: the six new
+nets, the nets that the new gates read, ``revision[0]``, and the nets that lost a pin (the tie
+nets of the used spares, the two write clears and the old next value of ``lost_samples[0]``).
+The second holds every other net with a shape within spacing of a given-back clock wire. In a trial of the edit on run r020's database the second set had 109 nets, mostly release
+1.2's tap and cone nets, and the two sets 128 nets in all. A net left with its driver alone,
+such as the two write clears, stays without wire.
+
+The router rips up neighbouring nets and clock trunks however they are marked. To avoid that,
+``metal_eco_route.py`` routes in a scratch copy of the edited database that holds only the nets
+to route. Every other wire inside the box around a routed net's cells, widened by 40 um
+(``ECO13_WINDOW_UM``), becomes an obstruction there, and wires further out are left out of the
+copy. It routes on Metal2 to Metal5 with the release's layer adjustments and fails on a
+routing violation or an unrouted net. The new wires are copied back into the edited database net
+by net. The scratch copy does not hold the wires outside the boxes, so every copied shape is then
+checked against every other wire of the chip, and the stage fails on one within spacing. No
+other wire moves.
+
+Metal fill within spacing of a new or given-back wire is removed and not replaced. The trial
+removed 56 shapes beside the given-back wires. The layers of the masks change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - release 1.3
+   * - Metal2 to Metal5, Via1 to Via4
+     - new and given-back wires, removed fill
+   * - Metal1
+     - Via1 landings and removed fill only
+   * - Activ, GatPoly and every other base layer
+     - unchanged
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+
+Sign-off
+~~~~~~~~
+
+``signoff/newburgh_eco13.toml`` allows no cell to be added, removed, moved or resized. It keeps
+release 1.2's bounds on the setup slack (+0.25 ns), the hold slack (+0.02 ns) and the clock skew
+as sign-off measures it (1.77 ns). The skew bound is not tightened to release 1.2's 1.718 ns,
+because release 1.1's clock wires, which this change gives back, measured 1.724 ns there in run
+r018. The own clock tree check judges insertion as set out in `Clock insertion`_, and skew against
+0.6 ns. The new paths in the table below run from ``register_read``, ``frame_error``,
+``sample_lost`` and ``lost_samples[0]`` through the new gates to the counter flops and to the
+enables of their clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r020)
+     - release 1.3 (r021)
+   * - setup slack, slow corner, ``func``
+     - +0.361 ns
+     - (figure from run r021)
+   * - hold slack, fast corner, ``func`` and ``capture``
+     - +0.026 ns
+     - (figure from run r021)
+   * - hold slack, fast corner, ``shift``
+     - +0.028 ns
+     - (figure from run r021)
+   * - worst setup slack of the new paths, slow corner
+     -
+     - (figure from run r021)
+   * - worst hold slack of the new paths, fast corner
+     -
+     - (figure from run r021)
+   * - clock skew, own check, slow corner, ``func`` / ``shift``
+     - 0.492 / 0.521 ns
+     - (figure from run r021)
+   * - clock skew as sign-off measures it
+     - 1.718 ns
+     - (figure from run r021)
+   * - cells added, removed, moved, resized (``frozen`` check)
+     - 885, 121, 0, 0
+     - (figure from run r021)
+   * - nets rerouted (``frozen`` check)
+     - 1,150
+     - (figure from run r021)
+   * - nets routed by the edit (``build/newburgh_eco13/route_nets.txt``)
+     -
+     - (figure from run r021)
+   * - metal fill shapes removed
+     -
+     - (figure from run r021)
