@@ -52,6 +52,7 @@ ECO3_INPUTS := $(BUILD)/eco.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(S
 FINAL_INPUTS := $(BUILD)/eco3.stamp flow/final.mk $(SCRIPTS)/fill.py
 
 .PHONY: all synth floorplan global_place place cts grt route eco eco3 final ci-flow ci check-floorplan picture signoff \
+	signoff-all \
 	clean FORCE
 .DEFAULT_GOAL := all
 all: final
@@ -159,6 +160,8 @@ include flow/final.mk
 
 include flow/eco_change.mk
 
+include flow/metal_eco.mk
+
 # Hold the legalized placement to the floorplan targets. Global placement alone still leaves
 # cells over the macros.
 check-floorplan: $(BUILD)/place.odb
@@ -170,36 +173,52 @@ check-floorplan: $(BUILD)/place.odb
 
 # Run the sign-off groups that need no layout, the flow through placement with its floorplan
 # check, and the early constraint and tap checks on the placed design, then the bench of the
-# patched sources of release 1.2.
+# patched sources of releases 1.2 and 1.3.
 ci: ci-flow
 	python3 -m pytest -q tests
 	signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	signoff run signoff/newburgh.toml --early $(BUILD)/place.odb
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/newburgh_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
+	$(MAKE) --no-print-directory eco13-sources
+	signoff run signoff/newburgh_eco13.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco13
 
-# Rebuild every stage to the GDS, release 1.1's and then the ECO of release 1.2, and run the two
-# sign-off configurations one after the other, then the project's own checks on both databases
-# side by side. Two sign-off runs side by side reached 14 GB each while their decks ended together
-# and ran the machine out of memory (run r020). Run it from a clean checkout: the stage hashes only
-# rebuild what changed.
-# SIGNOFF_ARGS=--record renews release 1.2's rows of runs/signoff.csv, and release 1.1's run checks
-# its own rows against them. SIGNOFF_JOBS sets the jobs of each configuration's run.
+# Rebuild every stage to the GDS: release 1.1's, the functional ECO of release 1.2 and the metal
+# ECO of release 1.3. Check that releases 1.1 and 1.2 came out as released, then sign off release
+# 1.3 and run its own checks and timing summary. Run it from a clean checkout: the stage hashes
+# only rebuild what changed.
+# SIGNOFF_ARGS=--record renews release 1.3's rows of runs/signoff.csv. SIGNOFF_JOBS sets the jobs
+# of each sign-off run.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds
+	$(MAKE) --no-print-directory check-release-defs
+	$(MAKE) --no-print-directory eco13-sources
+	status=0; \
+	signoff run signoff/newburgh_eco13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(ECO13_BUILD)/signoff.log 2>&1 || status=1; \
+	echo "== release 1.3"; tail -40 $(ECO13_BUILD)/signoff.log; \
+	$(MAKE) -k --no-print-directory own-checks-eco13 >$(ECO13_BUILD)/own_checks.log 2>&1 || status=1; \
+	echo "== own checks of release 1.3"; cat $(ECO13_BUILD)/own_checks.log; \
+	$(MAKE) --no-print-directory eco13-timing || status=1; \
+	exit $$status
+
+# Sign off all three releases, one after the other, then run the own checks of each. Two
+# sign-off runs side by side reached 14 GB each while their decks ended together and ran the
+# machine out of memory (run r020).
+signoff-all: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds
 	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory eco13-sources
 	status=0; \
 	signoff run signoff/newburgh.toml -j $(SIGNOFF_JOBS) >$(BUILD)/signoff.log 2>&1 || status=1; \
 	echo "== release 1.1"; tail -40 $(BUILD)/signoff.log; \
-	signoff run signoff/newburgh_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(ECO_BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/newburgh_eco.toml -j $(SIGNOFF_JOBS) >$(ECO_BUILD)/signoff.log 2>&1 || status=1; \
 	echo "== release 1.2"; tail -40 $(ECO_BUILD)/signoff.log; \
-	$(MAKE) -k --no-print-directory own-checks >$(BUILD)/own_checks.log 2>&1 & release=$$!; \
-	$(MAKE) -k --no-print-directory own-checks-eco >$(ECO_BUILD)/own_checks.log 2>&1 & change=$$!; \
-	wait $$release || status=1; wait $$change || status=1; \
-	echo "== own checks of release 1.1"; cat $(BUILD)/own_checks.log; \
-	echo "== own checks of release 1.2"; cat $(ECO_BUILD)/own_checks.log; \
-	$(MAKE) --no-print-directory eco-clock-routes || status=1; \
+	signoff run signoff/newburgh_eco13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(ECO13_BUILD)/signoff.log 2>&1 || status=1; \
+	echo "== release 1.3"; tail -40 $(ECO13_BUILD)/signoff.log; \
+	for release in own-checks own-checks-eco own-checks-eco13; do \
+	  $(MAKE) -k --no-print-directory $$release >build/$$release.log 2>&1 || status=1; \
+	  echo "== $$release"; cat build/$$release.log; \
+	done; \
 	exit $$status
 
 -include scripts/checks.mk

@@ -43,8 +43,9 @@ files = ["build/newburgh_eco13/src/tb/rfp_model_pkg.sv", "build/newburgh_eco13/s
 plusargs = ["+test=jumps +stored_state"]
 
 # Release 1.2's bounds (run r020: setup +0.361 ns, hold +0.026 ns, clock skew 1.718 ns as sign-off
-# measures it). The skew bound stays at 1.77 ns, since the clock wires given back from release 1.1
-# measured 1.724 ns in run r018. The change adds, removes, moves and resizes no cell.
+# measures it). The skew bound stays at 1.77 ns, because the clock wires given back from release
+# 1.1 measured 1.724 ns in run r018. The change adds, removes, moves and resizes no cell, and
+# reroutes the edit's list of nets (89) and the 18 clock nets given back, 107 in all.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -63,7 +64,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 107
 
 [[goal]]
 figure = "setup_slack_ns"
