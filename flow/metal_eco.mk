@@ -17,7 +17,7 @@ ECO13_EDIT_INPUTS := $(BUILD)/final.stamp $(ECO_BUILD)/final.stamp flow/metal_ec
 	$(addprefix $(SCRIPTS)/,metal_eco_edit.py wire_shapes.py)
 ECO13_ROUTE_INPUTS := $(ECO13_BUILD)/edit.stamp $(addprefix $(SCRIPTS)/,metal_eco_route.py wire_shapes.py)
 ECO13_FINAL_INPUTS := $(ECO13_BUILD)/route.stamp flow/final.mk $(SCRIPTS)/metal_eco_final.tcl $(SCRIPTS)/fill.py \
-	scripts/report_clock_routes.py
+	scripts/report_clock_routes.py scripts/compare_gds_layers.py
 
 $(ECO13_BUILD)/synth.stamp: $(ECO13_SYNTH_INPUTS)
 $(ECO13_BUILD)/edit.stamp: $(ECO13_EDIT_INPUTS)
@@ -79,7 +79,10 @@ $(ECO13_BUILD)/route.odb: $(ECO13_BUILD)/route.stamp $(ECO13_BUILD)/edit.odb
 	cp $(ECO13_WORK)/route.odb $@
 
 # Check antennas, write the final database, DEF and netlist, compare the clock nets with the plan,
-# then stream, seal and fill the GDS.
+# then stream, seal and fill the GDS, and compare every layer but the changed metals and vias with
+# release 1.2's GDS. The changed ones are Metal1 to Metal5 (GDS layers 8, 10, 30, 50, 67) and Via1
+# to Via4 (19, 29, 49, 66), fill included.
+ECO13_CHANGED_LAYERS := 8,10,19,29,30,49,50,66,67
 $(ECO13_BUILD)/final.gds: $(ECO13_BUILD)/final.stamp $(ECO13_BUILD)/route.odb
 	@echo "== eco13 final"
 	@mkdir -p $(ECO13_RESULTS) $(subst /results/,/logs/,$(ECO13_RESULTS)) $(subst /results/,/reports/,$(ECO13_RESULTS))
@@ -96,6 +99,9 @@ $(ECO13_BUILD)/final.gds: $(ECO13_BUILD)/final.stamp $(ECO13_BUILD)/route.odb
 	cp $(ECO13_BUILD)/final.def $(ECO13_RESULTS)/6_final.def
 	$(ECO13_ORFS) VERILOG_FILES="$(VERILOG_FILES)" do-gds
 	$(call seal_and_fill,$(ECO13_RESULTS)/6_final.gds,$(ECO13_BUILD)/sealed.gds,$@)
+	python3 scripts/compare_gds_layers.py $(ECO_BUILD)/final.gds $@ --changed $(ECO13_CHANGED_LAYERS) \
+	  >$(ECO13_BUILD)/gds_layers.txt || { cat $(ECO13_BUILD)/gds_layers.txt; rm $@; exit 1; }
+	tail -1 $(ECO13_BUILD)/gds_layers.txt
 
 # Timing of the final database at its hold and setup corners, with the paths through the new nets
 ECO13_TIMING := func:slow func:fast shift:fast capture:fast capture:slow
