@@ -36,11 +36,12 @@ sources.VSS = [["TopMetal2", 3159.00, 827.00], ["TopMetal2", 3159.00, 2805.00], 
 macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.38
 
 # The stored pixel state is checked against the model by a monitor bound into the SRAM model,
-# which the design's own bench may not do.
+# which the design's own bench may not do. The second run binds the probe that confirms the
+# counter and commit sweeps hit the capture cycle.
 [[extra_bench]]
 top = "newburgh_tb"
 files = ["build/newburgh_eco13/src/tb/rfp_model_pkg.sv", "build/newburgh_eco13/src/tb/newburgh_tb.sv", "build/newburgh_eco13/src/tb/rfp_state_check.sv"]
-plusargs = ["+test=jumps +stored_state"]
+plusargs = ["+test=jumps +stored_state", "+test=clear_on_read,setting_at_commit"]
 
 # Release 1.2's bounds (run r020: setup +0.361 ns, hold +0.026 ns, clock skew 1.718 ns as sign-off
 # measures it). The skew bound stays at 1.77 ns, because the clock wires given back from release
