@@ -230,7 +230,10 @@ copy.
      - low
      - The working set takes the value from before the write, and the new value waits for the
        next commit, as for the other settings. The row is in Requests that meet.
-     - none at that exact edge: the bench cannot place an SPI write on a given ``clk`` edge
+     - ``+test=registers,setting_at_commit`` of release 1.3's bench (``eco/tb_1_3.patch``),
+       which moves the write of ``RN`` in one-cycle steps from three cycles before to three
+       after the cycle that takes the commit. It passes on release 1.2's RTL and on release
+       1.3's, and the probe run of the extra bench confirms that offset 0 is that cycle.
    * - R6
      - Spare flops with their clocks tied would fail the own clock tree check, which expects a
        clock at every register clock pin, and spare scan flops with a tied scan enable would
@@ -297,7 +300,8 @@ signoff/newburgh_eco13.toml --only bench`` on the patched copy.
      - high
      - The read clears the counter in the cycle in which it captures the value, an increment in
        that cycle leaves the counter at 1, and writes to 0x0A and 0x0B are ignored.
-     - ``+test=clear_on_read`` (the counts read add up to the events made)
+     - ``+test=counters,clear_on_read`` (the counts read add up to the events made), which
+       fails on release 1.2's RTL
    * - R11
      - The own checks fail on a used spare and on the moved revision tie.
        ``scripts/clock_arrivals.tcl`` with ``scripts/check_clock_tree.py``, and
@@ -329,4 +333,84 @@ signoff/newburgh_eco13.toml --only bench`` on the patched copy.
      - Increments are dropped at 0xFFFF, so a conservation sum that reaches saturation fails.
      - low
      - The conservation test starts well below saturation, and saturation is tested on its own.
-     - ``+test=clear_on_read``
+     - ``+test=counters,clear_on_read``
+
+Rows R15 to R22 come from a review of the plan that had no part in writing it. It checked the
+gate-level change by evaluating one clock step of the 32 counter flops and both clock-gate
+enables of release 1.2's netlist, with and without the edit, over 14,200 states, and found no
+mismatch with the RTL of either release. It also ran a small simulation of ``rfp_spi_slave`` and
+``rfp_registers`` with both patches. Its other findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R15
+     - The plan said that all 37 moved clock nets get their release 1.1 wires back, while the
+       edit gives back 18 and keeps 19. The reason for the kept ones stood only in a comment.
+     - medium
+     - The specification (Clock wires of release 1.1) lists the reason and the trial routes
+       that found it, and the ``nets_rerouted`` bound is the edit's own list plus the 18 nets.
+     - the edit's log, ``report_clock_routes.py --restored`` in the final stage, and the
+       ``frozen`` and ``goals`` checks of the release run
+   * - R16
+     - No bench existed for release 1.3, and release 1.2's bench takes a read as free of side
+       effects (two reads of ``LOST`` in a row must grow), so it fails on the new RTL.
+     - high
+     - ``eco/tb_1_3.patch`` clears the model's counters on every read of 0x0A and 0x0B, ignores
+       the writes, reworks the overflow and counter tests and adds the conservation sweep. A
+       fault puts the write clear back.
+     - ``bench`` and ``faults`` of ``signoff/newburgh_eco13.toml``
+   * - R17
+     - A read while ``clk`` is stopped returns 0, and the read strobe fires when ``clk`` runs
+       again, so the count is cleared unread. Release 1.2's read had no side effect there.
+     - low
+     - None in metal. :doc:`interface` (Requests that meet) says to read the counters only with
+       ``clk`` running.
+     - none
+   * - R18
+     - The plan claimed the base layers and the fill of unchanged layers equal, but nothing
+       compared the GDS, and ``fill.py`` draws the front-end fill and the Metal1 to Metal4 fill
+       again from the new drawing.
+     - medium
+     - The final stage compares every GDS layer and datatype outside Metal1 to Metal5 and Via1
+       to Via4 with release 1.2's GDS and fails on any difference
+       (``scripts/compare_gds_layers.py``).
+     - ``build/newburgh_eco13/gds_layers.txt`` of the release run, and the bad cases of
+       ``tests/test_gds_layers.py``
+   * - R19
+     - The four-state reset check runs on the synthesized netlist, so it never sees the gates
+       that the edit adds.
+     - low
+     - None in this release. The new gates are safe against unknown addresses, because
+       ``register_read`` resets to 0 and so holds both read clears low.
+     - none
+   * - R20
+     - The plan named no fallback for a timing, antenna or DRC miss on the rerouted nets, and the
+       hold bound (+0.02 ns) is near release 1.2's +0.026 ns.
+     - low
+     - None needed in the trial. A miss would take the three free cells of group 39
+       (``xor2``, ``buf_1``, ``dfrbp_1``) or a neighbouring group as a delay, or a detour.
+     - ``make eco13-timing`` and the release run's sign-off
+   * - R21
+     - Small faults of the documents: the ``REVISION`` row named release 1.2 beside 0x0103, the
+       spare group's place was that of one cell, not the group's centre at (1254.6, 1422.8) um,
+       and the interface did not say to hold ``spi_mosi`` low in test mode.
+     - low
+     - Corrected in :doc:`interface` and the specification.
+     - none
+   * - R22
+     - A read of ``FRAME_ERRORS`` or ``LOST`` that stops after SPI edge 7 but before edge 32
+       clears the counter, since the slave requests the read data at edge 7, and the host never
+       receives the count. Transfers of 4 or 7 edges leave it alone, as a bench run on a
+       scratch copy showed.
+     - medium
+     - None in this release, since a clear at the end of the transfer needs a new flop and a new
+       strobe. :doc:`interface` says to complete every read of a counter.
+     - none: a test of it would fail on release 1.3
+

@@ -353,7 +353,7 @@ as 0.
      - read
      - 0x0103
      - layout revision, bits 15 to 8 major and bits 7 to 0 minor (release
-       1.2)
+       1.3)
 
 ``OPTIONS`` and ``REVISION`` are new in release 1.2. Releases 1.0 and 1.1 have
 no register at 0x0E and 0x0F, so both read 0 there as unused addresses. A
@@ -375,8 +375,9 @@ An event in that cycle is not in the value that you read, and it leaves the coun
 your next read returns it. Below saturation the counts that you read therefore add up to the
 events. Writes to 0x0A and 0x0B are ignored, so a host written for release 1.2, which reads
 a counter and then writes it to clear it, loses no count on release 1.3. A read that stops after
-edge 7 but before edge 31 still clears the counter, and its count is lost, so always complete
-the 32 edges of a counter read.
+edge 7 but before edge 32 still clears the counter, and its count is lost, so always complete
+the 32 edges of a counter read. Read the counters only while ``clk`` runs. A read with ``clk``
+stopped returns 0, and the counter is cleared once ``clk`` runs again.
 
 In release 1.2 and older a read leaves the counter as it is, and a write to 0x0A or 0x0B clears
 it at the end of the write. Events counted between your read and that write are cleared unread,
@@ -447,6 +448,8 @@ Requests that meet
      - the read returns 0xFFFF, and the counter restarts at 1
    * - a write to ``FRAME_ERRORS`` or ``LOST`` (release 1.3)
      - ignored, and the count is kept
+   * - a read of ``FRAME_ERRORS`` or ``LOST`` with ``clk`` stopped (release 1.3)
+     - the read returns 0, and the counter is cleared when ``clk`` runs again
    * - a read of ``FRAME_ERRORS`` or ``LOST`` in the cycle of an increment
        (release 1.2 and older)
      - the read returns the value before or after it; the order is free
@@ -533,4 +536,6 @@ high, and the SRAM enables are held low. With ``scan_en`` low in test mode the c
 captures as in operation, without its SRAMs, and ``out_data[3:0]`` carry the
 scan outputs. The SPI slave is clocked from ``clk`` in test mode, so write the
 settings before you raise ``test_mode``, and change ``test_mode`` only while
-the chip is idle.
+the chip is idle. Hold ``spi_mosi`` low in test mode. The SPI frame is then reset by ``rst_n``
+alone, and a slave clocked from ``clk`` starts a transfer of its own from ``spi_mosi``, which
+is a harmless read of 0x00 while ``spi_mosi`` is low.
