@@ -58,7 +58,7 @@ $(ECO13_BUILD)/edit.odb: $(ECO13_BUILD)/edit.stamp $(BUILD)/final.gds $(ECO_BUIL
 	@rm -rf $(ECO13_WORK) && mkdir -p $(ECO13_WORK)
 	@start=$$(date +%s); \
 	ECO13_WORK=$(ECO13_WORK) ECO13_START=$(ECO_BUILD)/final.odb ECO13_REFERENCE=$(BUILD)/final.odb \
-	  ECO13_RESTORE=$(ECO13_CLOCK_NETS) ECO13_OUTPUT=$(ECO13_WORK)/edit.odb \
+	  ECO13_START_DEF=$(ECO_BUILD)/final.def ECO13_REFERENCE_DEF=$(BUILD)/final.def ECO13_RESTORE=$(ECO13_CLOCK_NETS) ECO13_OUTPUT=$(ECO13_WORK)/edit.odb \
 	  openroad -python -exit $(SCRIPTS)/metal_eco_edit.py >$(ECO13_WORK)/edit.log 2>&1; \
 	status=$$?; grep '^eco13' $(ECO13_WORK)/edit.log; \
 	test $$status -eq 0 || { tail -20 $(ECO13_WORK)/edit.log; exit 1; }; \
@@ -67,15 +67,24 @@ $(ECO13_BUILD)/edit.odb: $(ECO13_BUILD)/edit.stamp $(BUILD)/final.gds $(ECO_BUIL
 	cp $(ECO_BUILD)/chains.txt $(ECO13_BUILD)/chains.txt
 	cp $(ECO13_WORK)/edit.odb $@
 
-# Route the listed nets with every other wire held, and copy the new wires back.
+# Route the listed nets with every other wire held, and copy the new wires back. A round that
+# leaves a new wire too close to a held one adds that net to the next round, up to three rounds.
 $(ECO13_BUILD)/route.odb: $(ECO13_BUILD)/route.stamp $(ECO13_BUILD)/edit.odb
 	@echo "== eco13 route"
+	@rm -f $(ECO13_WORK)/route_extra.txt
 	@start=$$(date +%s); \
-	ECO13_WORK=$(ECO13_WORK) ECO13_INPUT=$(ECO13_BUILD)/edit.odb ECO13_OUTPUT=$(ECO13_WORK)/route.odb \
-	  ECO13_THREADS=$(ECO13_THREADS) openroad -python -exit $(SCRIPTS)/metal_eco_route.py >$(ECO13_WORK)/route.log 2>&1; \
-	status=$$?; grep -E '^eco13|Number of violations' $(ECO13_WORK)/route.log | tail -12; \
-	test $$status -eq 0 || { tail -20 $(ECO13_WORK)/route.log; exit 1; }; \
+	for round in 1 2 3; do \
+	  ECO13_WORK=$(ECO13_WORK) ECO13_INPUT=$(ECO13_BUILD)/edit.odb ECO13_OUTPUT=$(ECO13_WORK)/route.odb \
+	    ECO13_START_DEF=$(ECO_BUILD)/final.def ECO13_REFERENCE_DEF=$(BUILD)/final.def \
+	    ECO13_THREADS=$(ECO13_THREADS) openroad -python -exit $(SCRIPTS)/metal_eco_route.py \
+	    >$(ECO13_WORK)/route_$$round.log 2>&1; \
+	  status=$$?; echo "round $$round:"; grep -E '^eco13|Number of violations' $(ECO13_WORK)/route_$$round.log | tail -8; \
+	  test $$status -eq 3 || break; \
+	done; \
+	test $$status -eq 0 || { tail -20 $(ECO13_WORK)/route_$$round.log; exit 1; }; \
 	echo "eco13_route $$(( $$(date +%s) - start )) s" | tee -a $(ECO13_BUILD)/stage_times.txt
+	touch $(ECO13_WORK)/route_extra.txt
+	cat $(ECO13_WORK)/route_nets.txt $(ECO13_WORK)/route_extra.txt >$(ECO13_BUILD)/route_nets.txt
 	cp $(ECO13_WORK)/route.odb $@
 
 # Check antennas, write the final database, DEF and netlist, compare the clock nets with the plan,

@@ -6,7 +6,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_shapes import ShapeIndex, copy_wire, instance_shapes, net_shapes  # noqa: E402
+from wire_shapes import ShapeIndex, copy_wire, instance_shapes, net_shapes, spacing_gaps, wire_patches  # noqa: E402
 
 WORK = os.environ["ECO13_WORK"]
 
@@ -258,14 +258,17 @@ with open(os.environ["ECO13_RESTORE"]) as plan:
 print(f"eco13: {len(restored)} clock nets given release 1.1's wires")
 
 # Find what now lies within spacing of the given-back wires. Nets there are routed again, and
-# metal fill there is removed. A cell there stops the edit.
-spacing = {layer.getName(): layer.getSpacing() for layer in block.getTech().getLayers()}
+# metal fill there is removed. A cell there stops the edit. The wires' patches come from the
+# DEFs of the two releases.
+spacing = spacing_gaps(block.getTech())
+start_patches = wire_patches(os.environ["ECO13_START_DEF"])
+reference_patches = wire_patches(os.environ["ECO13_REFERENCE_DEF"])
 restored_names = {net.getName() for net in restored}
 index = ShapeIndex()
 for net in block.getNets():
     if net.getName() in restored_names or net.isSpecial():
         continue
-    for shape in net_shapes(net):
+    for shape in net_shapes(net, start_patches):
         index.add(("net", net.getName()), *shape)
 reference_cells = {inst.getName() for inst in reference.getInsts()}
 for inst in block.getInsts():
@@ -275,9 +278,9 @@ for inst in block.getInsts():
 restored_index = ShapeIndex()
 conflicts = set()
 for net in restored:
-    for shape in net_shapes(net):
+    for shape in net_shapes(net, reference_patches):
         restored_index.add(net.getName(), *shape)
-        for kind, owner in index.near(*shape, spacing.get(shape[0], 0)):
+        for kind, owner in index.near(*shape, *spacing.get(shape[0], (0, None))):
             if kind == "cell":
                 fail(f"the release 1.1 wire of {net.getName()} meets cell {owner}")
             conflicts.add(owner)
@@ -292,7 +295,7 @@ removed = 0
 for fill in list(block.getFills()):
     rect = fill.getRect()
     layer = fill.getTechLayer().getName()
-    if restored_index.near(layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), spacing.get(layer, 0)):
+    if restored_index.near(layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), *spacing.get(layer, (0, None))):
         odb.dbFill_destroy(fill)
         removed += 1
 print(f"eco13: {removed} metal fill shapes removed beside the given-back wires")

@@ -1,6 +1,8 @@
 """Wire shapes and wire copies"""
 
 import collections
+import re
+from pathlib import Path
 
 import odb
 
@@ -8,13 +10,45 @@ BIN = 5000
 
 DECODER = odb.dbWireDecoder
 
+# wide-wire rows of the kit's spacing tables: from this width on (nm), the spacing at a parallel
+# run of 1 um and more (nm), which is taken for every run
+WIDE_SPACING = {"Metal1": (300, 220), "Metal2": (390, 240), "Metal3": (390, 240), "Metal4": (390, 240),
+                "Metal5": (390, 240)}
 
-def net_shapes(net):
-    """Return (layer, x1, y1, x2, y2) of every segment, patch and via box of the net's wire."""
+PATCH = re.compile(r"(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+
+
+def wire_patches(def_path):
+    """Return the RECT patches of each net's wire in a DEF, by net name. The path iterator of the
+    database leaves them out, and the Python decoder cannot return them."""
+    text = Path(def_path).read_text()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise ValueError(f"no NETS section in {def_path}")
+    patches = collections.defaultdict(list)
+    for entry in text[start:end].split(" ;\n"):
+        if " RECT " not in entry:
+            continue
+        name = entry.split("- ", 1)[1].split()[0]
+        for match in PATCH.finditer(entry):
+            layer, x, y, dx1, dy1, dx2, dy2 = match.groups()
+            x, y = int(x), int(y)
+            patches[name].append((layer, x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2)))
+    return patches
+
+
+def spacing_gaps(tech):
+    """Return the spacing rule of each layer as (spacing, (wide width, wide spacing) or None)."""
+    return {layer.getName(): (layer.getSpacing(), WIDE_SPACING.get(layer.getName())) for layer in tech.getLayers()}
+
+
+def net_shapes(net, patches=None):
+    """Return (layer, x1, y1, x2, y2) of every segment, via box and patch of the net's wire."""
     wire = net.getWire()
     if wire is None:
         return []
-    shapes = []
+    shapes = list(patches.get(net.getName(), [])) if patches is not None else []
     iterator = odb.dbWirePathItr()
     iterator.begin(wire)
     path = odb.dbWirePath()
@@ -76,13 +110,20 @@ class ShapeIndex:
             for j in range(y1 // size, y2 // size + 1):
                 self.bins[layer, i, j].append((x1, y1, x2, y2, owner))
 
-    def near(self, layer, x1, y1, x2, y2, gap):
+    def near(self, layer, x1, y1, x2, y2, gap, wide=None):
+        """Return the owners of the shapes closer than gap, or than the wide spacing where either
+        shape is at least the wide width across."""
         found = set()
         size = self.size
-        for i in range((x1 - gap) // size, (x2 + gap) // size + 1):
-            for j in range((y1 - gap) // size, (y2 + gap) // size + 1):
+        reach = max(gap, wide[1]) if wide else gap
+        width = min(x2 - x1, y2 - y1)
+        for i in range((x1 - reach) // size, (x2 + reach) // size + 1):
+            for j in range((y1 - reach) // size, (y2 + reach) // size + 1):
                 for ox1, oy1, ox2, oy2, owner in self.bins.get((layer, i, j), ()):
-                    if ox1 < x2 + gap and x1 < ox2 + gap and oy1 < y2 + gap and y1 < oy2 + gap:
+                    space = gap
+                    if wide and max(width, min(ox2 - ox1, oy2 - oy1)) >= wide[0]:
+                        space = wide[1]
+                    if ox1 < x2 + space and x1 < ox2 + space and oy1 < y2 + space and y1 < oy2 + space:
                         found.add(owner)
         return found
 
