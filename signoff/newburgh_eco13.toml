@@ -46,7 +46,8 @@ plusargs = ["+test=jumps +stored_state", "+test=clear_on_read,setting_at_commit"
 # Release 1.2's bounds (run r020: setup +0.361 ns, hold +0.026 ns, clock skew 1.718 ns as sign-off
 # measures it). The skew bound stays at 1.77 ns, because the clock wires given back from release
 # 1.1 measured 1.724 ns in run r018. The change adds, removes, moves and resizes no cell, and
-# reroutes the edit's list of nets (89) and the 18 clock nets given back, 107 in all.
+# reroutes the nets of build/newburgh_eco13/route_nets.txt (93 in the trial on run r020's
+# databases) and the 18 clock nets given back, 111 in all.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -65,7 +66,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 107
+max = 111
 
 [[goal]]
 figure = "setup_slack_ns"
