@@ -722,8 +722,8 @@ Release 1.3 change
 
 Release 1.3 is a metal-only ECO of release 1.2's final database (run r020, commit ad1e577). It
 makes three changes: ``FRAME_ERRORS`` and ``LOST`` are cleared by a read instead of a write,
-``REVISION`` reads 0x0103, and the 37 clock nets that release 1.2's route moved get their release
-1.1 wires back. Every cell of release 1.2, fillers included, keeps its master, place and
+``REVISION`` reads 0x0103, and 18 of the 37 clock nets that release 1.2's route moved get their
+release 1.1 wires back. Every cell of release 1.2, fillers included, keeps its master, place and
 orientation, and only metal and via layers change. ``eco/rtl_1_3.patch`` holds the RTL change and
 is applied to the copy in ``build/newburgh_eco13/src`` after release 1.2's patches.
 ``flow/scripts/metal_eco_edit.py`` edits the netlist and the wires, and
@@ -751,7 +751,7 @@ Gates from spare cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The new logic takes six of the nine cells of spare group 39 in the registers and SPI region,
-which stands at about (1229, 1427) um. The edit chooses, among the groups that have every needed
+whose cells stand around (1254.6, 1422.8) um. The edit chooses, among the groups that have every needed
 kind free, the one whose ``sg13g2_nor2_1`` is nearest to the two write clear gates together.
 ``spare_39_nor2_1`` is 55.1 um from the frame-error clear gate and 29.0 um from the lost clear
 gate, measured in x plus y between cell centres. ``spare_39_xor2_1``, ``spare_39_buf_1`` and
@@ -895,12 +895,26 @@ Clock wires of release 1.1
 
 Release 1.2's incremental route rerouted 37 clock nets whose pins did not change, among them the
 south band's trunks ``clock_free_band1_clk`` and ``clock_pipeline_band1_clk``, and so moved the
-latest sink from 3.300 to 3.358 ns (review row R9). ``flow/metal_eco_clock_nets.txt`` lists
-these nets. The edit gives each of them exactly its release 1.1 wire, copied wire by wire from
-release 1.1's final database, which ``make final`` builds. It stops when a net's pins differ
-between the two databases, when the edit itself changes the net, or when a release 1.1 wire
-meets a cell that release 1.1 does not have. The three leaf nets that took a new flop in release
-1.2 have other pins than in release 1.1, so they are not in the list.
+latest sink from 3.300 to 3.358 ns (review row R9). The edit gives 18 of them exactly their
+release 1.1 wire, copied wire by wire from release 1.1's final database, which ``make final``
+builds. ``flow/metal_eco_clock_nets.txt`` lists the 18 and the 19 that keep release 1.2's wire.
+The edit stops when a listed net's pins differ between the two databases, when the edit itself
+changes the net, or when a release 1.1 wire meets a cell that release 1.1 does not have. The
+three leaf nets that took a new flop in release 1.2 have other pins than in release 1.1, so they
+are in neither list.
+
+The 19 kept nets are leaf nets and two short delay nets. Their release 1.1 wires cover the Metal2
+access of pins that release 1.2 added or moved, such as spare tie pins and the pins of the tap
+and cone gates, so the router cannot reach those pins without a short. A trial with all 37 given
+back left 54 shorts and 21 spacing faults after three router passes, each at such a pin of one
+of 17 leaf and delay nets, and a trial with the other 20 found two more
+(``clknet_2_1__leaf__38059_`` and ``clock_fanout_15_clk``). The latest sink,
+``u_core.u_band_south.capture[0][95]``, has one of the 37 on its clock path,
+``clock_pipeline_band1_clk``, and it is given back.
+
+The final stage compares every clock net of the final DEF with release 1.2's
+(``scripts/report_clock_routes.py --restored``). It fails when a clock net differs that the list
+does not give back, or when a given-back net lacks any segment of its release 1.1 wire.
 
 Routing
 ~~~~~~~
@@ -908,22 +922,28 @@ Routing
 Two sets of nets are routed again. The first holds the nets that the edit changed: the six new
 nets, the nets that the new gates read, ``revision[0]``, and the nets that lost a pin (the tie
 nets of the used spares, the two write clears and the old next value of ``lost_samples[0]``).
-The second holds every other net with a shape within spacing of a given-back clock wire. In a trial of the edit on run r020's database the second set had 109 nets, mostly release
-1.2's tap and cone nets, and the two sets 128 nets in all. A net left with its driver alone,
-such as the two write clears, stays without wire.
+The second holds every other net with a shape within spacing of a given-back clock wire, 71 nets
+in the trial on run r020's databases, most of them release 1.2's tap and cone nets. A net left
+with its driver alone, such as the two write clears, stays without wire.
 
 The router rips up neighbouring nets and clock trunks however they are marked. To avoid that,
 ``metal_eco_route.py`` routes in a scratch copy of the edited database that holds only the nets
 to route. Every other wire inside the box around a routed net's cells, widened by 40 um
 (``ECO13_WINDOW_UM``), becomes an obstruction there, and wires further out are left out of the
-copy. It routes on Metal2 to Metal5 with the release's layer adjustments and fails on a
-routing violation or an unrouted net. The new wires are copied back into the edited database net
-by net. The scratch copy does not hold the wires outside the boxes, so every copied shape is then
-checked against every other wire of the chip, and the stage fails on one within spacing. No
-other wire moves.
+copy. It routes on Metal2 to Metal5 with the release's layer adjustments and fails on a routing
+violation or an unrouted net. The new wires are copied back into the edited database net by net,
+and every copied shape is checked against every other wire of the chip with the kit's spacing,
+the wide-wire rows of its spacing tables included. The router keeps fewer rules to an
+obstruction than to a net, so a net found too close to a new wire is routed too in another
+round, up to three. In the trial the second round added three nets, and 93 nets were routed in
+all. The database's wire iterator leaves out the routers' patches (the ``RECT`` parts of a DEF
+wire), so the scripts read them from each release's DEF.
 
-Metal fill within spacing of a new or given-back wire is removed and not replaced. The trial
-removed 56 shapes beside the given-back wires. The layers of the masks change as follows.
+Metal fill of the database within spacing of a new or given-back wire is removed. The front-end
+fill and the Metal1 to Metal4 fill of ``flow/scripts/fill.py`` are drawn again on the sealed GDS,
+as in every release. The final stage then compares every layer and datatype of the GDS outside
+Metal1 to Metal5 and Via1 to Via4 with release 1.2's GDS (``scripts/compare_gds_layers.py``) and
+fails on any difference.
 
 .. list-table::
    :header-rows: 1
@@ -931,13 +951,13 @@ removed 56 shapes beside the given-back wires. The layers of the masks change as
    * - layers
      - release 1.3
    * - Metal2 to Metal5, Via1 to Via4
-     - new and given-back wires, removed fill
+     - new and given-back wires, fill removed beside them
    * - Metal1
-     - Via1 landings and removed fill only
-   * - Activ, GatPoly and every other base layer
-     - unchanged
-   * - TopVia1, TopMetal1, TopVia2, TopMetal2
-     - unchanged
+     - Via1 landings, fill drawn again
+   * - Activ, GatPoly and every other base layer, with their fill
+     - equal to release 1.2's
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2, with their fill
+     - equal to release 1.2's
 
 Sign-off
 ~~~~~~~~
