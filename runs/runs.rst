@@ -228,3 +228,13 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - clean but the kit's ``Pad.fR``; LVS passes
      - 0.726
      - release 1.1 equal to r018; release 1.2 SIGNOFF OPEN, routing ``top_layer`` alone, frozen and goals pass; skew 0.492 ns (func), 0.521 ns (shift)
+   * - :doc:`r021_metal_eco_trial`
+     - 2026-12-26
+     - release 1.3 metal ECO stages on r020's databases (6cd2a7e, then ac2e8d6), sign-off without the bench groups and the decks' end
+     - +0.366
+     - 0
+     - +0.050
+     - 0
+     - not run to its end
+     - 0.726
+     - first layout failed routing and LVS on three shorts (router patches missed); second layout passed routing; 18 clock nets given back
