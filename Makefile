@@ -191,7 +191,7 @@ ci: ci-flow
 # of each sign-off run.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds $(ECO13_BUILD)/synth.v
 	$(MAKE) --no-print-directory check-release-defs
 	$(MAKE) --no-print-directory eco13-sources
 	status=0; \
@@ -205,7 +205,7 @@ signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds
 # Sign off all three releases, one after the other, then run the own checks of each. Two
 # sign-off runs side by side reached 14 GB each while their decks ended together and ran the
 # machine out of memory (run r020).
-signoff-all: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds
+signoff-all: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds $(ECO13_BUILD)/synth.v
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory eco13-sources
 	status=0; \
