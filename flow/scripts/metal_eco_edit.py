@@ -6,7 +6,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_shapes import ShapeIndex, copy_wire, instance_shapes, net_shapes, spacing_gaps, wire_patches  # noqa: E402
+from wire_shapes import FILL_SPACING, ShapeIndex, copy_wire, instance_shapes, net_shapes, spacing_gaps, wire_patches  # noqa: E402
 
 WORK = os.environ["ECO13_WORK"]
 
@@ -295,7 +295,7 @@ removed = 0
 for fill in list(block.getFills()):
     rect = fill.getRect()
     layer = fill.getTechLayer().getName()
-    if restored_index.near(layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), *spacing.get(layer, (0, None))):
+    if restored_index.near(layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), FILL_SPACING):
         odb.dbFill_destroy(fill)
         removed += 1
 print(f"eco13: {removed} metal fill shapes removed beside the given-back wires")

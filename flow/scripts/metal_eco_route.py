@@ -7,7 +7,7 @@ import odb
 import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wire_shapes import ShapeIndex, copy_wire, net_shapes, spacing_gaps, wire_patches  # noqa: E402
+from wire_shapes import FILL_SPACING, ShapeIndex, copy_wire, net_shapes, spacing_gaps, wire_patches  # noqa: E402
 
 WORK = os.environ["ECO13_WORK"]
 MARGIN_UM = float(os.environ.get("ECO13_WINDOW_UM", "40"))
@@ -148,7 +148,7 @@ removed = 0
 for fill in list(target.getFills()):
     rect = fill.getRect()
     layer = fill.getTechLayer().getName()
-    if new_shapes.near(layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), *spacing.get(layer, (0, None))):
+    if new_shapes.near(layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), FILL_SPACING):
         odb.dbFill_destroy(fill)
         removed += 1
 layers = sorted({shape[0] for net in route_nets for shape in net_shapes(net, new_patches)})

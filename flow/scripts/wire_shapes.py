@@ -15,6 +15,10 @@ DECODER = odb.dbWireDecoder
 WIDE_SPACING = {"Metal1": (300, 220), "Metal2": (390, 240), "Metal3": (390, 240), "Metal4": (390, 240),
                 "Metal5": (390, 240)}
 
+# The kit's metal fill must keep 0.42 um from every other shape of its layer (rules M1Fil.c to
+# M5Fil.c), twice the wires' spacing.
+FILL_SPACING = 420
+
 PATCH = re.compile(r"(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
 
 
