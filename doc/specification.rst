@@ -358,11 +358,11 @@ is not derated a second time.
    * - 1.2 (r020)
      - 3.358 ns
      - 3.526 ns
-   * - 1.3 (r021)
-     - (figure from run r021)
-     - (figure from run r021)
+   * - 1.3 (r022)
+     - 3.306 ns
+     - 3.471 ns
 
-In releases 1.1 and 1.2 the latest sink is the alley register
+In every release the latest sink is the alley register
 ``u_core.u_band_south.capture[0][95]``. Release 1.2 meets the limit by this rule, although its
 derated figure is over 3.5 ns (review row R9).
 
@@ -764,39 +764,39 @@ gate, measured in x plus y between cell centres. ``spare_39_xor2_1``, ``spare_39
      - inputs
      - output
      - function
-     - wire of the output net (um)
+     - wire of the output net (um, run r022)
    * - ``spare_39_inv_1``
      - A ``u_core.register_read``
      - Y ``eco13_read_n``
      - NOT ``register_read``
-     - (figure from run r021)
+     - 61.1
    * - ``spare_39_nor2_1``
      - A ``eco13_read_n``, B ``_22268_``
      - Y ``eco13_frame_errors_read_clear``
      - a read of 0x0A
-     - (figure from run r021)
+     - 71.1
    * - ``spare_39_a21oi_1``
      - A1 and A2 ``eco13_read_n``, B1 ``_22338_``
      - Y ``eco13_lost_read_clear``
      - a read of 0x0B
-     - (figure from run r021)
+     - 83.2
    * - ``spare_39_mux2_1``
      - S ``eco13_frame_errors_read_clear``, A0 ``_01076_``, A1 ``u_core.frame_error``
      - X ``eco13_frame_errors_next0``
      - next value of ``frame_errors[0]``: ``frame_error`` in a read of 0x0A, else release
        1.2's next value
-     - (figure from run r021)
+     - 275.8
    * - ``spare_39_nand2_1``
      - A ``eco13_lost_read_clear``, B ``u_core.sample_lost``
      - Y ``eco13_lost_event_n``
      - NOT (a read of 0x0B AND ``sample_lost``)
-     - (figure from run r021)
+     - 5.6
    * - ``spare_39_o21ai_1``
      - A1 ``u_core.u_registers.lost_samples[0]``, A2 ``eco13_lost_read_clear``, B1
        ``eco13_lost_event_n``
      - Y ``eco13_lost_next0``
      - next value of ``lost_samples[0]``: ``sample_lost`` in a read of 0x0B, else NOT bit 0
-     - (figure from run r021)
+     - 273.6
 
 The gates read these nets of release 1.2. Each gains one load, except ``_01076_``, which hands
 the D pin of ``frame_errors[0]`` over to the mux's output and takes the mux's A0 instead.
@@ -939,7 +939,10 @@ round, up to three. In the trial the second round added three nets, and 93 nets 
 all. The database's wire iterator leaves out the routers' patches (the ``RECT`` parts of a DEF
 wire), so the scripts read them from each release's DEF.
 
-Metal fill of the database within spacing of a new or given-back wire is removed. The front-end
+Metal fill of the database within 0.42 um of a new or given-back wire is removed, the spacing
+that the kit's fill rules (M1Fil.c to M5Fil.c) require. Run r022 removed it within the wires'
+spacing only, and its DRC deck found 5 Metal4 and 27 Metal5 fill shapes too close to the new
+wires. The front-end
 fill and the Metal1 to Metal4 fill of ``flow/scripts/fill.py`` are drawn again on the sealed GDS,
 as in every release. The final stage then compares every layer and datatype of the GDS outside
 Metal1 to Metal5 and Via1 to Via4 with release 1.2's GDS (``scripts/compare_gds_layers.py``) and
@@ -976,37 +979,37 @@ enables of their clock gates.
 
    * - figure
      - release 1.2 (r020)
-     - release 1.3 (r021)
+     - release 1.3 (r022)
    * - setup slack, slow corner, ``func``
      - +0.361 ns
-     - (figure from run r021)
+     - +0.366 ns
    * - hold slack, fast corner, ``func`` and ``capture``
      - +0.026 ns
-     - (figure from run r021)
+     - +0.050 ns
    * - hold slack, fast corner, ``shift``
      - +0.028 ns
-     - (figure from run r021)
+     - +0.050 ns
    * - worst setup slack of the new paths, slow corner
      -
-     - (figure from run r021)
+     - +5.448 ns
    * - worst hold slack of the new paths, fast corner
      -
-     - (figure from run r021)
+     - +0.295 ns
    * - clock skew, own check, slow corner, ``func`` / ``shift``
      - 0.492 / 0.521 ns
-     - (figure from run r021)
+     - 0.477 / 0.481 ns
    * - clock skew as sign-off measures it
      - 1.718 ns
-     - (figure from run r021)
+     - 1.732 ns
    * - cells added, removed, moved, resized (``frozen`` check)
      - 885, 121, 0, 0
-     - (figure from run r021)
+     - 1, 1, 0, 0 (the revision tie pair, which moves no cell)
    * - nets rerouted (``frozen`` check)
      - 1,150
-     - (figure from run r021)
+     - 111
    * - nets routed by the edit (``build/newburgh_eco13/route_nets.txt``)
      -
-     - (figure from run r021)
+     - 93
    * - metal fill shapes removed
      -
-     - (figure from run r021)
+     - 125 (53 beside the given-back wires, 72 beside the new ones)

@@ -238,3 +238,13 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - not run to its end
      - 0.726
      - first layout failed routing and LVS on three shorts (router patches missed); second layout passed routing; 18 clock nets given back
+   * - :doc:`r022_release_1_3`
+     - 2026-12-27
+     - releases 1.1 and 1.2 from a clean checkout of 44cea09, then ``make signoff --record`` at b20457d: release 1.3 built and signed off
+     - +0.366
+     - 0
+     - +0.050
+     - 0
+     - 32 fill markers (M4Fil.c, M5Fil.c); LVS passes
+     - 0.726
+     - SIGNOFF FAIL on drc and on goals (revision tie counted); 18 clock nets given back, latest sink 3.306 ns, skew 0.477 ns; every own check passes

@@ -39,3 +39,23 @@ newburgh_eco,setup_slack_ns,0.360912
 newburgh_eco,synth_cells,42608
 newburgh_eco,timed_endpoints,35412
 newburgh_eco,wire_length_um,3.53497e+06
+newburgh_eco13,bench_cycles_per_sample,2
+newburgh_eco13,bench_full_load_from_ns,39525
+newburgh_eco13,bench_full_load_to_ns,52480
+newburgh_eco13,bench_idle_from_ns,28885
+newburgh_eco13,bench_idle_to_ns,48885
+newburgh_eco13,bench_quarter_from_ns,65125
+newburgh_eco13,bench_quarter_to_ns,116420
+newburgh_eco13,cell_area_um2,725606
+newburgh_eco13,core_area_um2,7.49817e+06
+newburgh_eco13,die_area_um2,1.19716e+07
+newburgh_eco13,excepted_endpoints,6100
+newburgh_eco13,exceptions,22
+newburgh_eco13,hold_slack_ns,0.049746
+newburgh_eco13,max_delays_ns,10
+newburgh_eco13,period_ns,10
+newburgh_eco13,power_mw,69.4084
+newburgh_eco13,setup_slack_ns,0.366421
+newburgh_eco13,synth_cells,42754
+newburgh_eco13,timed_endpoints,35412
+newburgh_eco13,wire_length_um,3.53614e+06

@@ -6,15 +6,65 @@ nondestructive reads at 50 Msample/s, keeps a 192-bit state per pixel in twelve 
 flags jumps against a read-noise and shot-noise threshold, and sends one 48-bit record per pixel
 (pooled slope numerator and denominator, jump count, saturation flags) after the last read of a
 ramp. The chip is IHP SG13G2 with a 100 MHz core clock and 65 pads. The current layout is
-release 1.2, which adds the `OPTIONS` (calibration without the jump test) and `REVISION`
-registers to release 1.1 as a functional ECO with spare cells. It is **not signed off**: both
-releases' last sign-off (run r020) is SIGNOFF OPEN, each with one item open as a fault of the
-command.
+release 1.3, a metal-only change of release 1.2 in which a read clears the `FRAME_ERRORS` and
+`LOST` counters and 18 clock nets have release 1.1's wires again. Release 1.2 added the
+`OPTIONS` (calibration without the jump test) and `REVISION` registers to release 1.1 as a
+functional ECO with spare cells. The chip is **not signed off**: release 1.3's sign-off (run
+r022) is SIGNOFF FAIL. Its DRC deck found 32 metal fill shapes too close to the new wires, which
+a fix committed after the run removes but no deck has checked yet, and its goals count the moved
+revision tie as one cell added and one removed.
 
 <img src="doc/images/layout.png" width="360" alt="standard cells and macros of the routed chip">
 
-The picture shows release 1.2 of run r020 without its fill: the pad ring, the four macro rows
+The picture shows release 1.3 of run r022 without its fill: the pad ring, the four macro rows
 with their pins facing the north and south bands, and the logic in the centre band.
+
+## Release 1.3
+
+Release 1.3 is commit b20457d, built and signed off as run r022. Its release 1.1 and 1.2
+stages ran first, `make build/newburgh_eco/final.gds NUM_CORES=8` from a clean checkout of
+commit 44cea09 with an empty build folder (112 min). The same checkout was then brought to
+b20457d, which changes no input of those stages, and `make signoff NUM_CORES=8 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record` found them built, checked that the final DEFs of releases 1.1 and 1.2
+equal run r020's (`make check-release-defs`), ran the release 1.3 stages, signed release 1.3
+off and ran its own checks (115 min). `signoff run signoff/newburgh_eco13.toml` gave
+SIGNOFF FAIL with 28 checks passed. `drc` failed on 5 M4Fil.c and 27 M5Fil.c markers
+(Metal4 and Metal5 fill within 0.42 um of a new wire), `goals` failed on `cells_added` and
+`cells_removed` (1 each, the revision tie pair, see below), and `routing` stayed open on its
+`top_layer` tool row. Every own check passed. The chip is **not signed off**.
+
+The change is a patch of the RTL and of the bench in `eco/` (`rtl_1_3.patch`, `tb_1_3.patch`),
+applied after release 1.2's patches to a copy in `build/newburgh_eco13/src`. The stages of
+`flow/metal_eco.mk` start from the final databases of releases 1.2 and 1.1. The edit connects six
+spares of release 1.2's group 39 for the read clear, moves the loads of the two write clears to
+it, moves revision bit 0 to the tie-high of its pair, and gives 18 of the 37 clock nets that
+release 1.2's route moved their release 1.1 wires back. The route reroutes the 93 changed nets
+and nets in the way in a scratch copy that holds every other wire as an obstruction, so no other
+wire moves. The final stage checks the antennas and the clock nets against the plan, seals and
+fills the GDS, and compares every layer but Metal1 to Metal5 and Via1 to Via4 with release 1.2's
+GDS (`doc/specification.rst`, Release 1.3 change). No cell is added, removed, moved or resized.
+
+Against release 1.2, setup went from +0.361 to +0.366 ns and hold from +0.026 to +0.050 ns at
+the fast corner. The 18 clock nets have exactly their release 1.1 wires, so the latest sink is
+back at 3.306 ns (3.471 ns with the late derate, within 3.5 ns in both readings) and the skew at
+0.477 ns in func and 0.481 ns in shift and capture. The `frozen` check passed 11 of 11 items
+(ports, pins, pin order, outline, placement, base layers and clock tree kept, TopVia1 to
+TopMetal2 unchanged) and counted 0 cells moved or resized and 111 nets rerouted. It also counts
+the revision tie that now drives bit 0 as added and the one left open as removed, although both
+stand where they stood, so those two goals are `tool:` rows in `signoff/pending`. `equiv`,
+`rtl`, `gatesim`, LVS (24 of 24), mutants (100% and 100%) and both faults passed. The final
+stage found the GDS equal to release 1.2's on every layer outside Metal1 to Metal5 and Via1 to
+Via4. The release 1.3 stages took 13 min with the GDS, seal ring, fill and layer comparison, and
+its sign-off 97 min at 14 jobs.
+
+The 32 fill markers come from the edit keeping the database's metal fill at the wires' spacing
+(0.21 um) from new wires instead of the fill rule's 0.42 um. Commit 8bbc05f keeps 0.42 um. A
+probe of those two rules found the 32 shapes on run r022's GDS and none on the layout that the
+fixed stages build in the trial's build folder, but that layout has not been through the
+sign-off decks, so release 1.3 stays open on them.
+
+The run record is `runs/r022_release_1_3.rst`, and the trial before it
+`runs/r021_metal_eco_trial.rst`.
 
 ## Release 1.2
 
@@ -75,33 +125,35 @@ and `flow/final.mk` so that each stage depends on its own recipe.
 Figures name the run that made them (records in `runs/`). Run r020 is `make signoff` from a clean
 checkout of ad1e577, which rebuilt release 1.1 equal to run r018 and built release 1.2 from it.
 Release 1.2's sign-off figures come from its configuration's run alone on r020's database, after
-the run inside `make signoff` was stopped for lack of memory (`runs/r020_release_1_2.rst`). The
-RTL of release 1.1 is that of commit 8b8f1e8, and release 1.2's is `rtl/` with `eco/rtl.patch`.
-Bench figures come from the `signoff` bench check.
+the run inside `make signoff` was stopped for lack of memory (`runs/r020_release_1_2.rst`).
+Release 1.3's come from run r022. The RTL of release 1.1 is that of commit 8b8f1e8, release
+1.2's is `rtl/` with `eco/rtl.patch`, and release 1.3's adds `eco/rtl_1_3.patch`. Bench figures
+come from the `signoff` bench check.
 
-| target | limit | release 1.1 (r018, r020) | release 1.2 (r020) | state |
-|---|---|---|---|---|
-| throughput | 1 sample per 2 cycles | 2.00 cycles per sample | 2.00 cycles per sample | met |
-| core clock, slow corner, 0.3 ns uncertainty, 5% OCV, every mode | 10 ns | +0.409 ns setup in func and bist (+2.950 ns in shift and capture at 50 ns) | +0.361 ns setup in func and bist (+2.648 ns in shift and capture at 50 ns) | met |
-| hold, slow, typical and fast corners, every mode | 0 ns | +0.049 ns (func fast), +0.111 typical, +0.170 slow; shift and capture +0.051 fast | +0.026 ns (func fast), +0.081 typical, +0.185 slow; shift +0.028 and capture +0.026 fast | met |
-| input, output and SPI port budgets, 8 pF on outputs | 4.5/1.0, 4.0/0, 20/22 ns | met within the slack check | met within the slack check | met |
-| clock insertion from the pad | 3.5 ns | 3.300 ns slow (3.465 ns with the late derate), 2.171 typical, 1.509 fast | 3.358 ns slow (3.526 ns with the late derate), 2.216 typical, 1.548 fast | met, derated over |
-| clock skew over all sinks | 0.6 ns | 0.474 ns slow in func and bist, 0.479 ns in shift and capture (0.355 typical, 0.257 fast at most) | 0.492 ns slow in func and bist, 0.521 ns in shift and capture (0.387 typical, 0.288 fast at most) | met |
-| clock-pin slew at typical, register clock pins (sign-off `clocks`) | 150 ps | 84 ps | 84 ps | met |
-| slew, capacitance and fanout | Liberty and SDC limits | met | met | met |
-| flops behind a clock gate | 92% | 97.5% | 97.4% (41 spare flops left out) | met |
-| macro enables only in access cycles | every cycle | assertions hold in every bench and gate-level run | the same | met |
-| static IR drop at full load | 1.6% | 0.26% VDD, 0.20% VSS | 0.26% VDD, 0.21% VSS | met |
-| idle and quarter-rate standard-cell power, typical corner | 15% and 40% of full load | 8.1% and 37.3% (1.90 and 8.71 of 23.37 mW) | 8.1% and 37.3% (1.91 and 8.73 of 23.41 mW) | met |
-| core utilization (cells and macros over the core) | 52% | 51.7% of a 2,740 um core | 51.9% | met |
-| die area | 11,971,600 um² | 11,971,600 um² (3,460 um square) | the same outline | met |
-| router violations, antennas | 0 | 0, 0 | 0, 0 | met |
-| four scan chains, balanced | within one flop | 956, 955, 955 and 955 flops | 956 flops each (369 spares left out) | met |
-| BIST of all twelve macros in parallel on the final netlist, over SPI | every macro passes | all twelve pass in 10,403 cycles; a stuck bit in B2.1 fails B2.1 alone | the same | met |
-| equivalence, crossings, structure, coverage, mutants | pass | pass | pass; mutants 30 of 30, control 20 of 20; frozen and both faults pass | met |
-| quiet low output while the east outputs switch | 0.8 V | 0.475 V at the fast corner | 0.475 V | met |
-| DRC and LVS of the sealed GDS | no marker | DRC clean, LVS 24 of 24 | DRC clean (the same noted `Pad.fR` markers), LVS 24 of 24 | met |
-| ECO cost against release 1.1 (`[[goal]]`s of `signoff/newburgh_eco.toml`) | at most 1,000 cells added, 200 removed, none moved or resized, 2,500 nets rerouted; setup +0.25 ns, hold +0.02 ns, sign-off skew 1.77 ns | | 885 added, 121 removed, 0 resized, 0 moved, 1,150 nets rerouted; setup +0.361 ns, hold +0.026 ns, skew 1.718 ns (goals 10 of 10) | met |
+| target | limit | release 1.1 (r018, r020) | release 1.2 (r020) | release 1.3 (r022) | state |
+|---|---|---|---|---|---|
+| throughput | 1 sample per 2 cycles | 2.00 cycles per sample | 2.00 cycles per sample | 2.00 cycles per sample | met |
+| core clock, slow corner, 0.3 ns uncertainty, 5% OCV, every mode | 10 ns | +0.409 ns setup in func and bist (+2.950 ns in shift and capture at 50 ns) | +0.361 ns setup in func and bist (+2.648 ns in shift and capture at 50 ns) | +0.366 ns setup in func and bist (+2.642 ns in shift and capture at 50 ns) | met |
+| hold, slow, typical and fast corners, every mode | 0 ns | +0.049 ns (func fast), +0.111 typical, +0.170 slow; shift and capture +0.051 fast | +0.026 ns (func fast), +0.081 typical, +0.185 slow; shift +0.028 and capture +0.026 fast | +0.050 ns (func, shift and capture fast), +0.111 typical, +0.173 slow | met |
+| input, output and SPI port budgets, 8 pF on outputs | 4.5/1.0, 4.0/0, 20/22 ns | met within the slack check | met within the slack check | met within the slack check | met |
+| clock insertion from the pad | 3.5 ns | 3.300 ns slow (3.465 ns with the late derate), 2.171 typical, 1.509 fast | 3.358 ns slow (3.526 ns with the late derate), 2.216 typical, 1.548 fast | 3.306 ns slow (3.471 ns with the late derate), 2.175 typical, 1.511 fast | met (release 1.2 over with the derate) |
+| clock skew over all sinks | 0.6 ns | 0.474 ns slow in func and bist, 0.479 ns in shift and capture (0.355 typical, 0.257 fast at most) | 0.492 ns slow in func and bist, 0.521 ns in shift and capture (0.387 typical, 0.288 fast at most) | 0.477 ns slow in func and bist, 0.481 ns in shift and capture (0.354 typical, 0.257 fast at most) | met |
+| clock-pin slew at typical, register clock pins (sign-off `clocks`) | 150 ps | 84 ps | 84 ps | 84 ps | met |
+| slew, capacitance and fanout | Liberty and SDC limits | met | met | met | met |
+| flops behind a clock gate | 92% | 97.5% | 97.4% (41 spare flops left out) | 97.4% | met |
+| macro enables only in access cycles | every cycle | assertions hold in every bench and gate-level run | the same | the same | met |
+| static IR drop at full load | 1.6% | 0.26% VDD, 0.20% VSS | 0.26% VDD, 0.21% VSS | 0.26% VDD, 0.20% VSS | met |
+| idle and quarter-rate standard-cell power, typical corner | 15% and 40% of full load | 8.1% and 37.3% (1.90 and 8.71 of 23.37 mW) | 8.1% and 37.3% (1.91 and 8.73 of 23.41 mW) | 8.1% and 37.3% (1.91 and 8.72 of 23.39 mW) | met |
+| core utilization (cells and macros over the core) | 52% | 51.7% of a 2,740 um core | 51.9% | 51.9% | met |
+| die area | 11,971,600 um² | 11,971,600 um² (3,460 um square) | the same outline | the same outline | met |
+| router violations, antennas | 0 | 0, 0 | 0, 0 | 0, 0 | met |
+| four scan chains, balanced | within one flop | 956, 955, 955 and 955 flops | 956 flops each (369 spares left out) | 956 flops each (363 spares left out) | met |
+| BIST of all twelve macros in parallel on the final netlist, over SPI | every macro passes | all twelve pass in 10,403 cycles; a stuck bit in B2.1 fails B2.1 alone | the same | the same, in 10,403 cycles | met |
+| equivalence, crossings, structure, coverage, mutants | pass | pass | pass; mutants 30 of 30, control 20 of 20; frozen and both faults pass | pass; mutants 100% and control 100%; frozen and both faults pass | met |
+| quiet low output while the east outputs switch | 0.8 V | 0.475 V at the fast corner | 0.475 V | 0.475 V | met |
+| DRC and LVS of the sealed GDS | no marker | DRC clean, LVS 24 of 24 | DRC clean (the same noted `Pad.fR` markers), LVS 24 of 24 | DRC: 5 M4Fil.c and 27 M5Fil.c fill markers beside the new wires, fix not yet through the deck; LVS 24 of 24 | open in release 1.3 |
+| ECO cost against release 1.1 (`[[goal]]`s of `signoff/newburgh_eco.toml`) | at most 1,000 cells added, 200 removed, none moved or resized, 2,500 nets rerouted; setup +0.25 ns, hold +0.02 ns, sign-off skew 1.77 ns | | 885 added, 121 removed, 0 resized, 0 moved, 1,150 nets rerouted; setup +0.361 ns, hold +0.026 ns, skew 1.718 ns (goals 10 of 10) | | met |
+| metal ECO cost against release 1.2 (`[[goal]]`s of `signoff/newburgh_eco13.toml`) | no cell added, removed, moved or resized, at most 111 nets rerouted; setup +0.25 ns, hold +0.02 ns, sign-off skew 1.77 ns | | | 0 moved, 0 resized, 111 nets rerouted; setup +0.366 ns, hold +0.050 ns, skew 1.732 ns; cells added 1 and removed 1, the revision tie pair counted (`tool:` rows) | open |
 
 Logic is about 35,000 cells (34,958 without ABC's buffers, run r001) against a planned 31,000,
 which `signoff/newburgh.limits.toml` allows up to twice.
@@ -125,7 +177,7 @@ check `make power-ratios`).
 other view. The build fails if one cannot be read. It took 104 s on run r018's database.
 
 | view | contents |
-|---|---|
+|---|---|---|
 | `newburgh_chip.gds` | the sealed and filled layout |
 | `newburgh_chip.lef` | abstract with the outline, the 65 bond-pad pins on TopMetal2 and obstructions on every layer |
 | `newburgh_chip.v`, `newburgh_chip_supply.v` | final netlist without and with supply pins, antenna diodes kept |
@@ -140,6 +192,9 @@ table of `doc/integration.rst` (run r018) and `views/newburgh_chip_pads.csv`.
 `build/newburgh_eco/views/`. On run r020's database the views were built and read back in 89 s,
 and the pad table equals release 1.1's. Release 1.2's power figures are in
 `build/newburgh_eco/power_ratios.txt` and in `doc/integration.rst` (Power).
+`make views-eco13` and `make pad-table-eco13 RUN=<run>` do the same for release 1.3 in
+`build/newburgh_eco13/views/`. On run r022's database the views were built and read back in
+107 s, and the pad table equals release 1.2's.
 
 ## What is closed and what is open
 
@@ -157,8 +212,17 @@ copy, revision ties, spare cells and scan stitching, their sign-off configuratio
 `[frozen]` table, goals and faults, the own checks on the ECO's database, and the views, pad
 table and power figures of release 1.2.
 
+For release 1.3: the change plan with its own review (R10 to R14) and an independent review
+(R15 to R22), the bench patch with a conservation test that fails on release 1.2's RTL and the
+test of R5, the metal ECO stages with the spare edit, the clock wires given back, the held-wire
+route and the GDS comparison, its sign-off configuration with its `[frozen]` table, goals and
+faults, the own checks on its database, a `make signoff` that builds all three releases and a
+`make signoff-all` that signs off each, and the views, pad table, power figures and layout
+picture of release 1.3. The seal and fill lines are one make function for every release, and the
+test-case netlists are derived from shared base cases.
+
 Open, listed in `signoff/pending`: the routing check's `top_layer` item of each configuration, a
-fault of the command (tried again on signoff 1.6d in run r020). The design is not signed off.
+fault of the command (tried again on signoff 1.6d in run r022). The design is not signed off.
 
 Run r018 (release 1.1) closed the clock skew. The tree step now aims the SRAM clock pins 0.1 ns
 ahead of the latest register instead of 0.3 ns, which keeps them inside the registers' spread,
@@ -170,20 +234,20 @@ cells that left a branch past its target. The skew at the slow corner went from 
 
 Known weaknesses, each listed where it applies:
 
-- Release 1.2's ECO did not hold the other nets and did not balance the clock leaves again
-  (review row R9). Its routes moved 37 clock nets besides the three leaves that took a new flop,
-  the south band's trunks among them, so the latest sink moved from 3.300 to 3.358 ns and the skew
-  from 0.474 to 0.492 ns (0.479 to 0.521 ns in shift and capture). Both are within their limits,
-  but the insertion with the late derate is now 3.526 ns, over 3.5 ns.
-- The ECO repair held every release net, so the hold of a release path next to a changed net
-  fell from +0.049 to +0.026 ns at the fast corner, which the round could not mend.
-- A setting written in the very cycle of the ramp start that takes a waiting commit (review row
-  R5) has a stated outcome but no test, since the bench cannot place an SPI write on one `clk`
-  edge.
-- In run r020 the two sign-off configurations ran side by side and ran the machine out of
-  memory, so release 1.2's sign-off was run again alone on the same database. The `Makefile`
-  now runs them one after the other, which has not been run end to end.
-- `flow/eco_change.mk` repeats the six lines of `flow/final.mk` that seal and fill the GDS.
+- Release 1.3 gives back 18 of the 37 clock nets that release 1.2's route moved. The other 19
+  keep release 1.2's wires, since their release 1.1 wires cover pins that release 1.2 added
+  (the latest sink is back at 3.306 ns, 3.471 ns with the late derate).
+- In release 1.3 a read of `FRAME_ERRORS` or `LOST` that stops after SPI edge 7 clears the
+  counter unread, and a read with `clk` stopped returns 0 and clears it once `clk` runs (review
+  rows R22 and R17). Neither has a fix in metal or a test, and the interface tells the host to
+  avoid both.
+- The four-state reset check runs on the synthesized netlist, so it does not see the gates that
+  the release 1.3 edit adds (review row R19).
+- Release 1.3's `make signoff` was run in two parts: releases 1.1 and 1.2 at commit 44cea09, then
+  `make signoff` at b20457d on the same build folder, which found them built. `make
+  signoff-all`, which signs off all three releases, was not run.
+- Release 1.2's ECO repair held every release net, so the hold of a release path next to a
+  changed net fell from +0.049 to +0.026 ns at the fast corner, which the round could not mend.
 
 - The counter saturation run (`+test=counters`) clocks `in_clk` at twice the specified rate, since
   at equal rates the input FIFO never fills and `LOST` cannot reach its limit in a short run.
@@ -216,25 +280,32 @@ It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mut
 and script tests in `tests/` (pytest, with the switching simulation in ngspice), the flow through
 detailed placement, the floorplan check `scripts/check_floorplan.py` (and its failure on a bad
 case), the early sign-off of the placed database, and `signoff run signoff/newburgh_eco.toml
---only lock,design,bench` on the patched sources of release 1.2. It took 8 min 47 s at 4
-threads in a clean clone of commit a483ed1.
+--only lock,design,bench` and `signoff run signoff/newburgh_eco13.toml --only lock,design,bench`
+on the patched sources of releases 1.2 and 1.3. It took 12 min 42 s in a clean clone of commit 8dc8384. The commits
+after it change the release 1.3 stages, the `signoff` target and documents, which `make ci` does
+not run.
 
 `make` builds release 1.1 to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching, the clock trunk and tree, global and
 detailed routing, the repair stage (`eco`, two rounds), the last repair round (`eco3`), and the
 final stage with metal, Activ and GatPoly fill and the seal ring. `make eco-final` builds release
 1.2 from it in `build/newburgh_eco/`: the patched sources (`make eco-sources`), their synthesis,
-the edit, the repair round and the final stage. `make signoff` builds both, runs both sign-off
-configurations side by side (`SIGNOFF_JOBS` jobs each) and then the project's own checks on both
-databases (`make own-checks` and `make own-checks-eco`), and fails if any of them fails; give it
-`SIGNOFF_ARGS=--record` to renew release 1.2's rows of `runs/signoff.csv`. To build and check
-release 1.1 on its own, run `make final`, `signoff run signoff/newburgh.toml` and
-`make own-checks`. Each stage keeps its database in
-`build/newburgh/` and runs again only when the content of its inputs changes. From a clean
-checkout at 8 threads release 1.1's stages took 69 min in run r020 (76 min in r018, the repair
-stage 35 min of it), release 1.2's ECO stages 26 min (the edit 17 min) plus about 6 min for its
-GDS, seal ring and fill, and the whole `make signoff` 185 min with both configurations side by
-side, the DRC deck 80 min of it.
+the edit, the repair round and the final stage. `make eco13-final` builds release 1.3 from the
+final databases of both in `build/newburgh_eco13/`: the edit, the route and the final stage, and
+`make eco13-synth` synthesizes its patched sources for the equivalence check. `make signoff`
+builds the three releases, checks the final DEFs of releases 1.1 and 1.2 against run r020's
+(`make check-release-defs`), signs off release 1.3 (`SIGNOFF_JOBS` jobs), runs its own checks
+(`make own-checks-eco13`) and its timing summary (`make eco13-timing`), and fails if any of them
+fails. Give it `SIGNOFF_ARGS=--record` to renew release 1.3's rows of `runs/signoff.csv`.
+`make signoff-all` signs off all three releases one after the other, since two runs side by side
+ran the machine out of memory in run r020, and then runs the own checks of each. To build and
+check release 1.1 on its own, run `make final`, `signoff run signoff/newburgh.toml` and
+`make own-checks`. Each stage keeps its database in `build/newburgh/` (or the release's folder)
+and runs again only when the content of its inputs changes. At 8 threads release 1.1's stages
+took 78 min in run r022 (69 min in r020), release 1.2's ECO stages 34 min, and release 1.3's
+stages 13 min with the GDS, seal ring, fill and layer comparison. Its sign-off took
+97 min at 14 jobs, the DRC deck most of it, so a `make signoff` from a clean
+checkout takes about 4 hours.
 
 The project needs these tools, all installed on the team's machines: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS signs the chip off), OpenROAD-flow-scripts with
@@ -244,12 +315,12 @@ SG13G2 PDK in `$PDK_ROOT`, Python 3 with pytest, and `xvfb-run` for the layout p
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog, one module per file; `newburgh_chip` (pads) and `newburgh_core` |
 | `tb/` | testbench `newburgh_tb` and reference model `rfp_model_pkg` |
-| `eco/` | release 1.2's change as patches of `rtl/`, `tb/` and `design.json` |
+| `eco/` | the changes of releases 1.2 and 1.3 as patches of `rtl/`, `tb/` and `design.json` |
 | `flow/` | ORFS settings by stage, hook scripts, SDC by mode in `flow/sdc/` |
-| `signoff/` | sign-off configurations of release 1.1 and release 1.2, locked limits, pending list |
+| `signoff/` | sign-off configurations of releases 1.1, 1.2 and 1.3, locked limits, pending list, the release DEF checksums |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks |
