@@ -168,7 +168,8 @@ rate take 1.90 and 8.71 mW of standard-cell power, 8.1% and 37.3% of full load. 
 each SRAM access energy by the probability of its condition and gives the SRAMs only 2.38 mW, so
 the sign-off configuration adds the difference to each SRAM (2.38 mW each) for its power and
 IR-drop checks. The workloads, windows and figures are in `doc/integration.rst` (run r018, own
-check `make power-ratios`).
+check `make power-ratios`). Release 1.3 (run r022) takes 23.39 mW of standard-cell power at full
+load, 1.91 mW idle and 8.72 mW at quarter rate (8.1% and 37.3%).
 
 ## Hand-off views
 
@@ -234,6 +235,16 @@ cells that left a branch past its target. The skew at the slow corner went from 
 
 Known weaknesses, each listed where it applies:
 
+- Release 1.3's sign-off (run r022) failed DRC on 32 metal fill shapes within 0.42 um of new
+  wires. Commit 8bbc05f removes fill within 0.42 um, and a probe of the two rules found none on
+  the layout it builds, but neither the decks nor a whole `make signoff` have run on it.
+- The `goals` check counts the revision tie pair of bit 0 as one cell added and one removed,
+  since one tie loses its only connection and the other gains one. Both stay in place, and the
+  two goals are `tool:` rows.
+- `duplicates` still lists the library and database loading of `flow/scripts/metal_eco_timing.tcl`
+  against `flow/scripts/eco_hold_pins.tcl`, and the synthesis recipe of `flow/metal_eco.mk`
+  against that of `flow/eco_change.mk`. The older side of each is an input of release 1.1's or
+  1.2's stages, which would build again if it changed.
 - Release 1.3 gives back 18 of the 37 clock nets that release 1.2's route moved. The other 19
   keep release 1.2's wires, since their release 1.1 wires cover pins that release 1.2 added
   (the latest sink is back at 3.306 ns, 3.471 ns with the late derate).
