@@ -223,7 +223,10 @@ picture of release 1.3. The seal and fill lines are one make function for every 
 test-case netlists are derived from shared base cases.
 
 Open, listed in `signoff/pending`: the routing check's `top_layer` item of each configuration, a
-fault of the command (tried again on signoff 1.6d in run r022). The design is not signed off.
+fault of the command (tried again on signoff 1.6d in run r022), and release 1.3's two goals that
+count the revision tie pair (`tool:` rows). Open and not in `signoff/pending`, whose locked list
+allows no such row: release 1.3's 32 DRC fill markers of run r022, with the fix described above.
+The design is not signed off.
 
 Run r018 (release 1.1) closed the clock skew. The tree step now aims the SRAM clock pins 0.1 ns
 ahead of the latest register instead of 0.3 ns, which keeps them inside the registers' spread,
