@@ -247,7 +247,8 @@ Known weaknesses, each listed where it applies:
 - `duplicates` still lists the library and database loading of `flow/scripts/metal_eco_timing.tcl`
   against `flow/scripts/eco_hold_pins.tcl`, and the synthesis recipe of `flow/metal_eco.mk`
   against that of `flow/eco_change.mk`. The older side of each is an input of release 1.1's or
-  1.2's stages, which would build again if it changed.
+  1.2's stages, which would build again if it changed. It also lists six smaller pairs of the
+  same shape in the checks, the tests and the two release 1.3 scripts, left as they are.
 - Release 1.3 gives back 18 of the 37 clock nets that release 1.2's route moved. The other 19
   keep release 1.2's wires, since their release 1.1 wires cover pins that release 1.2 added
   (the latest sink is back at 3.306 ns, 3.471 ns with the late derate).
