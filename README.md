@@ -296,9 +296,8 @@ and script tests in `tests/` (pytest, with the switching simulation in ngspice),
 detailed placement, the floorplan check `scripts/check_floorplan.py` (and its failure on a bad
 case), the early sign-off of the placed database, and `signoff run signoff/newburgh_eco.toml
 --only lock,design,bench` and `signoff run signoff/newburgh_eco13.toml --only lock,design,bench`
-on the patched sources of releases 1.2 and 1.3. It took 12 min 42 s in a clean clone of commit 8dc8384. The commits
-after it change the release 1.3 stages, the `signoff` target and documents, which `make ci` does
-not run.
+on the patched sources of releases 1.2 and 1.3. It took 11 min 15 s in a clean clone of commit a75ba6e. The commits
+after it change only the README.
 
 `make` builds release 1.1 to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching, the clock trunk and tree, global and
