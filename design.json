@@ -11,6 +11,7 @@
     "rtl/rfp_async_fifo.sv",
     "rtl/rfp_input_unit.sv",
     "rtl/rfp_spi_slave.sv",
+    "rtl/rfp_revision.sv",
     "rtl/rfp_registers.sv",
     "rtl/rfp_bist_controller.sv",
     "rtl/rfp_formatter.sv",
@@ -61,15 +62,15 @@
       "+test=full_load",
       "+test=idle",
       "+test=quarter_rate",
-      "+test=jumps",
+      "+test=jumps,calibration",
       "+test=noise",
       "+test=frames",
-      "+test=resets",
+      "+test=resets,calibration_resets",
       "+test=bist",
-      "+test=registers",
+      "+test=registers,setting_at_commit",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=counters"
+      "+test=counters,clear_on_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,7 @@ module newburgh_core
   logic [15:0] setting_rn;
   logic [15:0] setting_sn;
   logic [15:0] setting_vg;
+  logic        setting_jump_off;
   logic        commit_waiting;
   logic        commit_taken;
   logic        input_reset;
@@ -97,6 +98,7 @@ module newburgh_core
   logic [15:0]             working_rn;
   logic [15:0]             working_sn;
   logic [15:0]             working_vg;
+  logic                    working_jump_off;
 
   // update and bands
   logic [STATE_BITS-1:0]   read_data_north;
@@ -232,6 +234,7 @@ module newburgh_core
     .setting_rn          (setting_rn),
     .setting_sn          (setting_sn),
     .setting_vg          (setting_vg),
+    .setting_jump_off    (setting_jump_off),
     .commit_waiting      (commit_waiting),
     .commit_taken        (commit_taken),
     .input_reset         (input_reset),
@@ -286,6 +289,7 @@ module newburgh_core
     .setting_rn         (setting_rn),
     .setting_sn         (setting_sn),
     .setting_vg         (setting_vg),
+    .setting_jump_off   (setting_jump_off),
     .commit_waiting     (commit_waiting),
     .commit_taken       (commit_taken),
     .frame_error        (frame_error),
@@ -304,7 +308,8 @@ module newburgh_core
     .working_reads      (working_reads),
     .working_rn         (working_rn),
     .working_sn         (working_sn),
-    .working_vg         (working_vg)
+    .working_vg         (working_vg),
+    .working_jump_off   (working_jump_off)
   );
 
   // update pipeline in the centre band
@@ -322,6 +327,7 @@ module newburgh_core
     .working_rn        (working_rn),
     .working_sn        (working_sn),
     .working_vg        (working_vg),
+    .working_jump_off  (working_jump_off),
     .read_data_north   (read_data_north),
     .read_data_south   (read_data_south),
     .write_valid_north (write_valid_north),

@@ -19,6 +19,7 @@ module rfp_issue
   input  logic [15:0]             setting_rn,
   input  logic [15:0]             setting_sn,
   input  logic [15:0]             setting_vg,
+  input  logic                    setting_jump_off,
   input  logic                    commit_waiting,
   output logic                    commit_taken,
 
@@ -40,7 +41,8 @@ module rfp_issue
   output logic [6:0]              working_reads,
   output logic [15:0]             working_rn,
   output logic [15:0]             working_sn,
-  output logic [15:0]             working_vg
+  output logic [15:0]             working_vg,
+  output logic                    working_jump_off
 );
 
   localparam int ACTIVITY_CYCLES = 10;
@@ -210,6 +212,7 @@ module rfp_issue
       working_rn <= 16'hFFFF;
       working_sn <= 16'h0000;
       working_vg <= 16'h0000;
+      working_jump_off <= 1'b0;
     end else if (commit_now) begin
       working_reads <= setting_reads;
       working_pixels <= setting_pixels;
@@ -217,6 +220,7 @@ module rfp_issue
       working_rn <= setting_rn;
       working_sn <= setting_sn;
       working_vg <= setting_vg;
+      working_jump_off <= setting_jump_off;
     end
   end
 

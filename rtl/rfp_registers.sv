@@ -7,10 +7,8 @@ module rfp_registers
   input  logic        reset_n,
 
   input  logic        register_write,
-  // Reads have no side effect, so the read strobe is not needed here.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // A read of FRAME_ERRORS or LOST clears the counter; other reads have no side effect.
   input  logic        register_read,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [6:0]  register_address,
   input  logic [15:0] register_write_data,
   output logic [15:0] register_read_data,
@@ -21,6 +19,7 @@ module rfp_registers
   output logic [15:0] setting_rn,
   output logic [15:0] setting_sn,
   output logic [15:0] setting_vg,
+  output logic        setting_jump_off,
   output logic        commit_waiting,
   input  logic        commit_taken,
 
@@ -51,6 +50,8 @@ module rfp_registers
   localparam logic [6:0] ADDRESS_LOST         = 7'h0B;
   localparam logic [6:0] ADDRESS_BIST         = 7'h0C;
   localparam logic [6:0] ADDRESS_BIST_FAIL    = 7'h0D;
+  localparam logic [6:0] ADDRESS_OPTIONS      = 7'h0E;
+  localparam logic [6:0] ADDRESS_REVISION     = 7'h0F;
 
   localparam logic [15:0] DESIGN_ID = 16'h4E52;
   localparam logic [6:0]  READS_MAXIMUM = 7'(MAX_READS);
@@ -65,11 +66,17 @@ module rfp_registers
   logic [15:0] rn_value;
   logic [15:0] sn_value;
   logic [15:0] vg_value;
+  logic        jump_off_value;
+  logic [15:0] revision;
   logic [15:0] frame_errors;
   logic [15:0] lost_samples;
 
   function automatic logic write_to(input logic [6:0] address);
     return register_write && register_address == address;
+  endfunction
+
+  function automatic logic read_from(input logic [6:0] address);
+    return register_read && register_address == address;
   endfunction
 
   // hold the soft resets
@@ -111,6 +118,7 @@ module rfp_registers
       rn_value <= 16'hFFFF;
       sn_value <= 16'h0000;
       vg_value <= 16'h0000;
+      jump_off_value <= 1'b0;
     end else begin
       if (write_to(ADDRESS_READS)) reads_value <= register_write_data[6:0];
       if (write_to(ADDRESS_PIXELS)) pixels_value <= register_write_data[12:2];
@@ -118,6 +126,7 @@ module rfp_registers
       if (write_to(ADDRESS_RN)) rn_value <= register_write_data;
       if (write_to(ADDRESS_SN)) sn_value <= register_write_data;
       if (write_to(ADDRESS_VG)) vg_value <= register_write_data;
+      if (write_to(ADDRESS_OPTIONS)) jump_off_value <= register_write_data[0];
     end
   end
 
@@ -150,13 +159,19 @@ module rfp_registers
   assign setting_rn = rn_value;
   assign setting_sn = sn_value;
   assign setting_vg = vg_value;
+  assign setting_jump_off = jump_off_value;
 
-  // count errors, clear on write
+  rfp_revision u_revision (
+    .revision (revision)
+  );
+
+  // Count errors and clear on read: the read takes the count in the cycle in which the SPI slave
+  // captures it, and an event in that cycle starts the next count at 1. Writes are ignored.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       frame_errors <= '0;
-    end else if (write_to(ADDRESS_FRAME_ERRORS)) begin
-      frame_errors <= '0;
+    end else if (read_from(ADDRESS_FRAME_ERRORS)) begin
+      frame_errors <= {15'h0000, frame_error};
     end else if (frame_error && frame_errors != 16'hFFFF) begin
       frame_errors <= frame_errors + 1'b1;
     end
@@ -165,8 +180,8 @@ module rfp_registers
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       lost_samples <= '0;
-    end else if (write_to(ADDRESS_LOST)) begin
-      lost_samples <= '0;
+    end else if (read_from(ADDRESS_LOST)) begin
+      lost_samples <= {15'h0000, sample_lost};
     end else if (sample_lost && lost_samples != 16'hFFFF) begin
       lost_samples <= lost_samples + 1'b1;
     end
@@ -188,6 +203,8 @@ module rfp_registers
       ADDRESS_FRAME_ERRORS: register_read_data = frame_errors;
       ADDRESS_LOST:         register_read_data = lost_samples;
       ADDRESS_BIST_FAIL:    register_read_data = {4'h0, bist_fail};
+      ADDRESS_OPTIONS:      register_read_data = {15'h0000, jump_off_value};
+      ADDRESS_REVISION:     register_read_data = revision;
       default:              register_read_data = 16'h0000;
     endcase
   end

@@ -18,6 +18,7 @@ module rfp_update
   input  logic [15:0]             working_rn,
   input  logic [15:0]             working_sn,
   input  logic [15:0]             working_vg,
+  input  logic                    working_jump_off,
 
   input  logic [STATE_BITS-1:0]   read_data_north,
   input  logic [STATE_BITS-1:0]   read_data_south,
@@ -79,6 +80,7 @@ module rfp_update
   logic [15:0]                 rn3;
   logic [15:0]                 sn3;
   logic [15:0]                 vg3;
+  logic                        jump_off3;
 
   logic [DIFFERENCE_BITS-1:0]  difference_next;
   logic [DIFFERENCE_BITS-1:0]  offset_next;
@@ -263,6 +265,7 @@ module rfp_update
       rn3 <= working_rn;
       sn3 <= working_sn;
       vg3 <= working_vg;
+      jump_off3 <= working_jump_off;
     end
   end
 
@@ -297,7 +300,7 @@ module rfp_update
       saturated4 <= saturated3;
       saturated_first4 <= saturated_first3;
       count4 <= count3;
-      test4 <= test3;
+      test4 <= test3 && !jump_off3;
       pool4 <= pool3;
       denominator4 <= denominator3;
       fold_denominator4 <= denominator3 + stored_denominator3;

@@ -4,6 +4,7 @@ package rfp_model_pkg;
 
   localparam int PIXEL_LIMIT = 4096;
   localparam longint SEG_SQ_LIMIT = (64'd1 << 36) - 1;
+  localparam int OPTIONS_JUMP_OFF = 1;
 
   typedef struct {
     int reads;
@@ -12,6 +13,7 @@ package rfp_model_pkg;
     int rn;
     int sn;
     int vg;
+    int options;
   } settings_t;
 
   typedef struct {
@@ -57,6 +59,18 @@ package rfp_model_pkg;
 
   pixel_state_t pixel_state [PIXEL_LIMIT];
 
+  // Register events in clk edges, as a probe bound into rfp_registers sees them. Only benches that
+  // bind the probe set probe_bound.
+  bit probe_bound;
+  longint probe_edge;
+  longint probe_read_edge;
+  int probe_read_address;
+  longint probe_write_edge;
+  int probe_write_address;
+  longint probe_frame_error_edge;
+  longint probe_lost_edge;
+  longint probe_commit_edge;
+
   // counts for the tests
   int jump_flags;
   int tested_differences;
@@ -91,6 +105,7 @@ package rfp_model_pkg;
     s.rn = 16'hFFFF;
     s.sn = 0;
     s.vg = 0;
+    s.options = 0;
     return s;
   endfunction
 
@@ -143,6 +158,14 @@ package rfp_model_pkg;
       6: written.rn = value & 16'hFFFF;
       7: written.sn = value & 16'hFFFF;
       8: written.vg = value & 16'hFFFF;
+      14: written.options = value & OPTIONS_JUMP_OFF;
+      default: ;
+    endcase
+  endfunction
+
+  // FRAME_ERRORS and LOST clear when they are read, and ignore writes
+  function automatic void model_read(int address);
+    case (address)
       10: frame_errors = 0;
       11: lost = 0;
       default: ;
@@ -157,6 +180,7 @@ package rfp_model_pkg;
       6: return written.rn;
       7: return written.sn;
       8: return written.vg;
+      14: return written.options;
       default: return 0;
     endcase
   endfunction
@@ -189,6 +213,8 @@ package rfp_model_pkg;
       t2 = (128'(working.vg) * 128'(table_c(int'(n))) * spread) >> 16;
     end
 
+    if (working.options & OPTIONS_JUMP_OFF)
+      return 0;
     return (big_e > t1) && (128'(big_e) > t2);
   endfunction
 

@@ -1,4 +1,4 @@
-// Stored pixel state monitor
+// Stored state and register event monitors
 
 module rfp_state_check
   import rfp_model_pkg::*;
@@ -49,3 +49,52 @@ module rfp_state_check
 endmodule
 
 bind SRAM_1P_behavioral_bm_bist rfp_state_check u_state_check (.memory(memory));
+
+module rfp_register_probe
+  import rfp_model_pkg::*;
+(
+  input logic       clk,
+  input logic       register_read,
+  input logic       register_write,
+  input logic [6:0] register_address,
+  input logic       frame_error,
+  input logic       sample_lost,
+  input logic       commit_taken
+);
+
+  initial begin
+    probe_bound = 1;
+    probe_edge = 0;
+  end
+
+  // Note the edge at which each event acts. commit_taken follows the ramp start that takes the commit
+  // by one edge, and the working set is loaded at that earlier edge.
+  always @(posedge clk) begin
+    probe_edge++;
+    if (register_read) begin
+      probe_read_edge = probe_edge;
+      probe_read_address = int'(register_address);
+    end
+    if (register_write) begin
+      probe_write_edge = probe_edge;
+      probe_write_address = int'(register_address);
+    end
+    if (frame_error)
+      probe_frame_error_edge = probe_edge;
+    if (sample_lost)
+      probe_lost_edge = probe_edge;
+    if (commit_taken)
+      probe_commit_edge = probe_edge - 1;
+  end
+
+endmodule
+
+bind rfp_registers rfp_register_probe u_register_probe (
+  .clk(clk),
+  .register_read(register_read),
+  .register_write(register_write),
+  .register_address(register_address),
+  .frame_error(frame_error),
+  .sample_lost(sample_lost),
+  .commit_taken(commit_taken)
+);
