@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 31,000 cells; the ceiling is twice that
-cells = 62000
+# planned size: the requirements' estimate of about 31,000 cells
+cells = 31000
 
 # corners of the targets, typical for power
 [[corner]]
