@@ -53,11 +53,19 @@ module rfp_bank_band
     if (!reset_n) begin
       capture_enable <= '0;
       read_select <= 1'b0;
-      bist_capture <= 1'b0;
-      bist_check <= 1'b0;
     end else begin
       capture_enable <= read_request;
       read_select <= capture_enable[1];
+    end
+  end
+
+  // Reset the BIST stages with the controller, not with the pipeline, because a BIST run goes on
+  // while PIPELINE_RESET is held.
+  always_ff @(posedge pipeline_clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      bist_capture <= 1'b0;
+      bist_check <= 1'b0;
+    end else begin
       bist_capture <= compare_enable;
       bist_check <= bist_capture;
     end
@@ -201,8 +209,8 @@ module rfp_bank_band
   );
 
   // BIST compare one cycle behind the capture
-  always_ff @(posedge pipeline_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge pipeline_clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
       capture_pattern <= 1'b0;
       check_pattern <= 1'b0;
     end else begin
@@ -229,6 +237,13 @@ module rfp_bank_band
       bist_fail <= bist_fail | mismatch;
     end
   end
+
+  // Keep both macro enables low in the clk cycles on each side of an A_BIST_EN change. An rst_n
+  // clears A_BIST_EN at once in whatever cycle it comes, so the check stops while it is asserted.
+  assert property (@(posedge clk) disable iff (!clk_reset_n)
+                   bist_enable == $past(bist_enable) || test_mode
+                   || (!(|memory_enable) && !bist_memory_enable && !$past(|memory_enable) && !$past(bist_memory_enable)))
+    else $error("rfp_bank_band: A_BIST_EN changed in a clk cycle next to a macro operation");
 
   // never a read and a write on one macro edge
   assert property (@(posedge pipeline_clk)

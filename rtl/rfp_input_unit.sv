@@ -36,11 +36,6 @@ module rfp_input_unit (
   logic                 write_reset_n;
   logic                 read_reset_n;
 
-  logic [7:0]           capture_data;
-  logic                 capture_valid;
-  logic                 capture_frame;
-  logic                 capture_ramp;
-
   logic                 beat_start;
   logic                 aligned;
   logic                 second_beat;
@@ -88,33 +83,17 @@ module rfp_input_unit (
     .reset_n         (read_reset_n)
   );
 
-  // capture the pads
-  always_ff @(posedge in_clk_root) begin
-    capture_data <= in_data;
-  end
-
-  always_ff @(posedge in_clk_root or negedge write_reset_n) begin
-    if (!write_reset_n) begin
-      capture_valid <= 1'b0;
-      capture_frame <= 1'b0;
-      capture_ramp <= 1'b0;
-    end else begin
-      capture_valid <= in_valid;
-      capture_frame <= in_frame;
-      capture_ramp <= in_ramp;
-    end
-  end
-
-  // assemble two beats
-  assign beat_start = capture_frame || capture_ramp;
-  assign first_beat_taken = capture_valid && (beat_start || (aligned && !second_beat));
-  assign sample_complete = capture_valid && !beat_start && aligned && second_beat;
+  // Assemble two beats straight from the pads. A sample is then written, or counted as lost, at
+  // the edge that takes its second beat, so a stop of in_clk after that edge holds nothing back.
+  assign beat_start = in_frame || in_ramp;
+  assign first_beat_taken = in_valid && (beat_start || (aligned && !second_beat));
+  assign sample_complete = in_valid && !beat_start && aligned && second_beat;
 
   always_ff @(posedge in_clk_root or negedge write_reset_n) begin
     if (!write_reset_n) begin
       aligned <= 1'b0;
       second_beat <= 1'b0;
-    end else if (capture_valid && (beat_start || aligned)) begin
+    end else if (in_valid && (beat_start || aligned)) begin
       aligned <= 1'b1;
       second_beat <= beat_start || !second_beat;
     end
@@ -122,9 +101,9 @@ module rfp_input_unit (
 
   always_ff @(posedge in_clk_root) begin
     if (first_beat_taken) begin
-      high_byte <= capture_data;
+      high_byte <= in_data;
       first_frame <= beat_start;
-      first_ramp <= capture_ramp;
+      first_ramp <= in_ramp;
     end
   end
 
@@ -154,7 +133,7 @@ module rfp_input_unit (
     .write_clk     (in_clk_root),
     .write_reset_n (write_reset_n),
     .write_enable  (write_enable),
-    .write_data    ({lost_pending, first_ramp, first_frame, high_byte, capture_data}),
+    .write_data    ({lost_pending, first_ramp, first_frame, high_byte, in_data}),
     .write_full    (write_full),
     .read_clk      (clk),
     .read_reset_n  (read_reset_n),

@@ -1,7 +1,7 @@
 // Layout revision
 
 module rfp_revision #(
-  parameter logic [15:0] VALUE = 16'h0103
+  parameter logic [15:0] VALUE = 16'h0200
 ) (
   output logic [15:0] revision
 );

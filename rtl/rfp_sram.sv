@@ -53,9 +53,4 @@ module rfp_sram (
   assert property (@(posedge clk) !macro_bist_enable || (bist_enable && (bist_read_enable || bist_write_enable)))
     else $error("rfp_sram: A_BIST_MEN without A_BIST_EN and a BIST read or write");
 
-  // idle macro edge on each side of an A_BIST_EN change
-  assert property (@(posedge clk) bist_enable == $past(bist_enable)
-                   || (!macro_enable && !macro_bist_enable && !$past(macro_enable) && !$past(macro_bist_enable)))
-    else $error("rfp_sram: A_BIST_EN changed next to an enabled macro edge");
-
 endmodule

@@ -21,7 +21,7 @@ module newburgh_tb;
   localparam int ADDRESS_OPTIONS = 7'h0E;
   localparam int ADDRESS_REVISION = 7'h0F;
 
-  localparam int REVISION = 16'h0103;
+  localparam int REVISION = 16'h0200;
 
   localparam int STATUS_COMMIT = 1;
   localparam int STATUS_ACCEPTED = 2;
