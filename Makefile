@@ -35,9 +35,9 @@ $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 SCRIPTS := flow/scripts
 SYNTH_INPUTS := $(VERILOG_FILES) $(SDC_FILE) design.json flow/config.mk flow/synth.mk $(SCRIPTS)/synth.tcl \
 	$(SRAM_LIBS)
-FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/floorplan.mk $(addprefix $(SCRIPTS)/,geometry.tcl pad_ring.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/floorplan.mk $(addprefix $(SCRIPTS)/,floorplan_pre.tcl geometry.tcl pad_ring.tcl \
 	make_tracks.tcl fastroute.tcl floorplan_post.tcl macro_place.tcl keep_outs.tcl root_gates.tcl pdn.tcl pdn_post.tcl)
-GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk $(SCRIPTS)/scan_stitch.tcl
+GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk $(SCRIPTS)/global_place_post.tcl $(SCRIPTS)/scan_stitch.tcl
 PLACE_INPUTS := $(BUILD)/global_place.stamp
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,clock_trunk.tcl \
 	clock_fanout.tcl clock_balance.tcl clock_common.tcl clock_report.tcl cts_post.tcl)

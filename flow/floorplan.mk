@@ -3,6 +3,7 @@
 # square die set by the core at 52% utilization
 export DIE_AREA = 0 0 3460 3460
 export CORE_AREA = 360 360 3100 3100
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_pre.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
