@@ -52,7 +52,6 @@ ECO3_INPUTS := $(BUILD)/eco.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(S
 FINAL_INPUTS := $(BUILD)/eco3.stamp flow/final.mk $(SCRIPTS)/fill.py
 
 .PHONY: all synth floorplan global_place place cts grt route eco eco3 final ci-flow ci check-floorplan picture signoff \
-	signoff-all \
 	clean FORCE
 .DEFAULT_GOAL := all
 all: final
@@ -158,10 +157,6 @@ include flow/eco3.mk
 
 include flow/final.mk
 
-include flow/eco_change.mk
-
-include flow/metal_eco.mk
-
 # Hold the legalized placement to the floorplan targets. Global placement alone still leaves
 # cells over the macros.
 check-floorplan: $(BUILD)/place.odb
@@ -171,54 +166,25 @@ check-floorplan: $(BUILD)/place.odb
 	  >$(BUILD)/check_floorplan_bad.log 2>&1; then echo "check-floorplan: the bad settings passed"; exit 1; fi
 	grep -q "FAIL  MAX_ROUTING_LAYER TopMetal1 is Metal5" $(BUILD)/check_floorplan_bad.log
 
-# Run the sign-off groups that need no layout, the flow through placement with its floorplan
-# check, and the early constraint and tap checks on the placed design, then the bench of the
-# patched sources of releases 1.2 and 1.3.
+# Run the sign-off groups that need no layout, the script tests, the flow through placement with
+# its floorplan check, and the early constraint and tap checks on the placed design. The tests of
+# the release 1.2 and 1.3 ECO scripts in tests/eco stay out, since no stage runs those scripts.
 ci: ci-flow
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests --ignore=tests/eco
 	signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	signoff run signoff/newburgh.toml --early $(BUILD)/place.odb
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/newburgh_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
-	$(MAKE) --no-print-directory eco13-sources
-	signoff run signoff/newburgh_eco13.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco13
 
-# Rebuild every stage to the GDS: release 1.1's, the functional ECO of release 1.2 and the metal
-# ECO of release 1.3. Check that releases 1.1 and 1.2 came out as released, then sign off release
-# 1.3 and run its own checks and timing summary. Run it from a clean checkout: the stage hashes
-# only rebuild what changed.
-# SIGNOFF_ARGS=--record renews release 1.3's rows of runs/signoff.csv. SIGNOFF_JOBS sets the jobs
-# of each sign-off run.
+# Rebuild every stage to the GDS, then run the whole sign-off and the project's own checks. Run
+# it from a clean checkout: the stage hashes only rebuild what changed. SIGNOFF_ARGS=--record
+# renews the rows of runs/signoff.csv, and SIGNOFF_JOBS sets the sign-off's jobs.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds $(ECO13_BUILD)/synth.v
-	$(MAKE) --no-print-directory check-release-defs
-	$(MAKE) --no-print-directory eco13-sources
+signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/newburgh_eco13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(ECO13_BUILD)/signoff.log 2>&1 || status=1; \
-	echo "== release 1.3"; tail -40 $(ECO13_BUILD)/signoff.log; \
-	$(MAKE) -k --no-print-directory own-checks-eco13 >$(ECO13_BUILD)/own_checks.log 2>&1 || status=1; \
-	echo "== own checks of release 1.3"; cat $(ECO13_BUILD)/own_checks.log; \
-	$(MAKE) --no-print-directory eco13-timing || status=1; \
-	exit $$status
-
-# Sign off all three releases, one after the other, then run the own checks of each. Two
-# sign-off runs side by side reached 14 GB each while their decks ended together and ran the
-# machine out of memory (run r020).
-signoff-all: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO13_BUILD)/final.gds $(ECO13_BUILD)/synth.v
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory eco13-sources
-	status=0; \
-	signoff run signoff/newburgh.toml -j $(SIGNOFF_JOBS) >$(BUILD)/signoff.log 2>&1 || status=1; \
-	echo "== release 1.1"; tail -40 $(BUILD)/signoff.log; \
-	signoff run signoff/newburgh_eco.toml -j $(SIGNOFF_JOBS) >$(ECO_BUILD)/signoff.log 2>&1 || status=1; \
-	echo "== release 1.2"; tail -40 $(ECO_BUILD)/signoff.log; \
-	signoff run signoff/newburgh_eco13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(ECO13_BUILD)/signoff.log 2>&1 || status=1; \
-	echo "== release 1.3"; tail -40 $(ECO13_BUILD)/signoff.log; \
-	for release in own-checks own-checks-eco own-checks-eco13; do \
-	  $(MAKE) -k --no-print-directory $$release >build/$$release.log 2>&1 || status=1; \
-	  echo "== $$release"; cat build/$$release.log; \
-	done; \
+	signoff run signoff/newburgh.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff.log; \
+	$(MAKE) -k --no-print-directory own-checks >$(BUILD)/own_checks.log 2>&1 || status=1; \
+	echo "== own checks"; cat $(BUILD)/own_checks.log; \
 	exit $$status
 
 -include scripts/checks.mk

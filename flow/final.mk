@@ -24,11 +24,3 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp $(BUILD)/eco3.odb
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	$(ORFS) do-gds
 	$(call seal_and_fill,$(RESULTS)/6_final.gds,$(BUILD)/sealed.gds,$@)
-
-# Compare the final DEFs of releases 1.1 and 1.2 with the checksums of their released run. The
-# target starts no stage, so build both releases first.
-RELEASE_DEFS := signoff/release_defs.sha256
-.PHONY: check-release-defs
-check-release-defs:
-	python3 scripts/check_release_defs.py --check $(RELEASE_DEFS) \
-	  1.1=$(BUILD)/final.def 1.2=$(ECO_BUILD)/final.def

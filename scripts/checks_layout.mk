@@ -45,11 +45,10 @@ layout-topmetal2:
 		$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(LAYOUT_SCRATCH)/floorplan.def --top newburgh_chip; \
 	fi
 
-# Revision tie pairs of the ECOs, which release 1.1 does not have. Each release names its own
-# value, so that a run without one fails.
-LAYOUT_CHECKS_ECO := layout-revision-ties
-REVISION_VALUE ?=
-.PHONY: $(LAYOUT_CHECKS_ECO)
+# Revision tie pairs, at the value that REVISION reads in this layout. A run with no value fails.
+LAYOUT_CHECKS_REVISION := layout-revision-ties
+REVISION_VALUE ?= 0x0200
+.PHONY: $(LAYOUT_CHECKS_REVISION)
 
 layout-revision-ties:
 	@test -n "$(REVISION_VALUE)" || { echo "layout-revision-ties: FAIL no REVISION_VALUE given"; exit 1; }

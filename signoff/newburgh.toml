@@ -36,8 +36,24 @@ sources.VSS = [["TopMetal2", 3159.00, 827.00], ["TopMetal2", 3159.00, 2805.00], 
 macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.38
 
 # The stored pixel state is checked against the model by a monitor bound into the SRAM model,
-# which the design's own bench may not do.
+# which the design's own bench may not do. The second run binds the probe that confirms the
+# counter and commit sweeps hit the capture cycle.
 [[extra_bench]]
 top = "newburgh_tb"
 files = ["tb/rfp_model_pkg.sv", "tb/newburgh_tb.sv", "tb/rfp_state_check.sv"]
-plusargs = ["+test=jumps +stored_state"]
+plusargs = ["+test=jumps +stored_state", "+test=clear_on_read,setting_at_commit"]
+
+# a sample written one edge of in_clk after its second beat
+[[fault]]
+patch = "tests/faults/input_registered_beats.patch"
+fails = "bench"
+
+# BIST mismatches lost while PIPELINE_RESET is held
+[[fault]]
+patch = "tests/faults/bist_pipeline_reset.patch"
+fails = "bench"
+
+# A_BIST_EN check on the gated macro clock, which blames an rst_n on the next access
+[[fault]]
+patch = "tests/faults/bist_enable_check.patch"
+fails = "bench"

@@ -6,7 +6,7 @@ from pathlib import Path
 
 import klayout.db as db
 
-ROOT = Path(__file__).resolve().parents[1]
+ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "scripts" / "compare_gds_layers.py"
 CHANGED = "8,10,19"
 
