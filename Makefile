@@ -31,9 +31,10 @@ $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< >$@
 	grep -q 'max_capacitance  : "0.064"' $@
 
-# inputs of each stage
+# Inputs of each stage. Synthesis takes the source list of design.json through VERILOG_FILES, in
+# its order, so a change of the bench's runs in design.json builds nothing again.
 SCRIPTS := flow/scripts
-SYNTH_INPUTS := $(VERILOG_FILES) $(SDC_FILE) design.json flow/config.mk flow/synth.mk $(SCRIPTS)/synth.tcl \
+SYNTH_INPUTS := $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth.mk $(SCRIPTS)/synth.tcl \
 	$(SRAM_LIBS)
 FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/floorplan.mk $(addprefix $(SCRIPTS)/,floorplan_pre.tcl geometry.tcl pad_ring.tcl \
 	make_tracks.tcl fastroute.tcl floorplan_post.tcl macro_place.tcl keep_outs.tcl root_gates.tcl pdn.tcl pdn_post.tcl)
@@ -190,9 +191,9 @@ signoff: $(BUILD)/final.gds
 -include scripts/checks.mk
 -include flow/views.mk
 
-# layout picture of the latest routed stage
-$(BUILD)/layout.png: $(BUILD)/grt.odb $(SCRIPTS)/layout_picture.tcl
-	LAYOUT_DB=$(BUILD)/grt.odb PICTURE=$@ xvfb-run -a openroad -no_init -exit $(SCRIPTS)/layout_picture.tcl
+# layout picture of the final database
+$(BUILD)/layout.png: $(BUILD)/final.gds $(SCRIPTS)/layout_picture.tcl
+	LAYOUT_DB=$(BUILD)/final.odb PICTURE=$@ xvfb-run -a openroad -no_init -exit $(SCRIPTS)/layout_picture.tcl
 	test -s $@
 picture: $(BUILD)/layout.png
 
