@@ -38,8 +38,8 @@ SYNTH_INPUTS := $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth.mk $(SCRI
 	$(SRAM_LIBS)
 FLOORPLAN_INPUTS := $(BUILD)/synth.stamp flow/floorplan.mk $(addprefix $(SCRIPTS)/,floorplan_pre.tcl geometry.tcl pad_ring.tcl \
 	make_tracks.tcl fastroute.tcl floorplan_post.tcl macro_place.tcl keep_outs.tcl root_gates.tcl pdn.tcl pdn_post.tcl)
-GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk $(SCRIPTS)/global_place_post.tcl $(SCRIPTS)/scan_stitch.tcl
-PLACE_INPUTS := $(BUILD)/global_place.stamp
+GLOBAL_PLACE_INPUTS := $(BUILD)/floorplan.stamp flow/place.mk $(SCRIPTS)/scan_stitch.tcl
+PLACE_INPUTS := $(BUILD)/global_place.stamp $(SCRIPTS)/detail_place_post.tcl
 CTS_INPUTS := $(BUILD)/place.stamp flow/cts.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,clock_trunk.tcl \
 	clock_fanout.tcl clock_balance.tcl clock_common.tcl clock_report.tcl cts_post.tcl)
 GRT_INPUTS := $(BUILD)/cts.stamp flow/route.mk $(SCRIPTS)/global_route_pre.tcl

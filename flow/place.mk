@@ -7,9 +7,11 @@ export GPL_TIMING_DRIVEN = 1
 # over capacity at every round). Global routing judges congestion instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Stitch the scan chains by location once the cells have their global places, and pair the
-# revision ties.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+# Stitch the scan chains by location once the cells have their global places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Set the revision tie pairs side by side once the cells are legal.
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place_post.tcl
 
 # Repair with room for the routed wires, which reach up to twice the capacitance that placement
 # estimates on long nets.
