@@ -132,9 +132,17 @@ the stream may run without gaps for ever.
 After the input reset ends (chip reset, or the soft input reset), beats are
 ignored until the first beat with ``in_frame`` or ``in_ramp`` high.
 
-Samples pass an 8-entry FIFO into the ``clk`` domain. A sample that completes
-while the FIFO is full is lost, and ``LOST`` counts every lost sample. The ramp in progress is
-then abandoned (see `Ramp acceptance`_).
+Samples pass an 8-entry FIFO into the ``clk`` domain. A sample enters the FIFO
+at the rising edge of ``in_clk`` that carries its second beat, so ``in_clk`` may
+stop right after that edge. A sample that completes while the FIFO is full is
+lost. The loss is marked on the next sample that enters the FIFO, and the ramp
+in progress is abandoned (see `Ramp acceptance`_) when that sample arrives, so
+``STATUS`` bit 1 stays set until then. ``LOST`` counts every lost sample.
+
+``clk`` and ``in_clk`` come from one oscillator, so samples are lost only when
+``clk`` stops or runs slow. ``clk`` may stop while samples arrive. The FIFO then
+fills, later samples are lost, and ``LOST`` counts the samples lost in one stop
+of ``clk`` modulo 8.
 
 Ramp acceptance
 ---------------
@@ -166,14 +174,18 @@ A frame error is counted in ``FRAME_ERRORS`` for each of these cases:
      - dropped, ramp abandoned
    * - early ``in_ramp``: a ramp start before the last sample (pixel
        ``PIXELS`` - 1 of read ``READS`` - 1) of an accepted ramp
-     - accepted as the start of a new ramp
-   * - a sample whose pixel is still in the update pipeline (only an early
-       frame start can cause it)
-     - dropped, ramp abandoned
+     - accepted as the start of a new ramp, unless the next row applies
+   * - a sample whose pixel is still in the update pipeline, that is a frame
+       or ramp start that reaches issue while pixel 0 was issued in one of the
+       last three issue slots (six cycles of ``clk``)
+     - dropped, ramp abandoned, and nothing is accepted until the next
+       ``in_ramp`` sample; a ramp start counts this error also while no ramp
+       is accepted
 
 A sample counts at most one frame error, even where several cases apply. An
 abandoned ramp sends no further records. Records already in the pipeline
-are sent. Dropped samples of a ramp that is not accepted are not errors.
+are sent. Apart from the ramp start of the last row, dropped samples of a ramp
+that is not accepted are not errors.
 
 Output port
 -----------
@@ -246,10 +258,14 @@ a rising edge, so that you sample ``spi_miso`` on the next rising edge.
 
 The read data are the register's value about 40 ns after edge 7. A write
 takes effect within 60 ns after edge 31. A transfer that ends with fewer than
-32 edges does nothing, except a read of ``FRAME_ERRORS`` or ``LOST`` in release 1.3 that has
+32 edges does nothing, except a read of ``FRAME_ERRORS`` or ``LOST`` that has
 reached edge 7 (see `Error counters`_). Edges after the 32nd are ignored. ``spi_csn`` must
 be high for at least 100 ns between transfers, and the first rising edge must
-come at least 25 ns after ``spi_csn`` falls.
+come at least 25 ns after ``spi_csn`` falls. ``spi_sck`` must stay high for at
+least 20 ns and low for at least 20 ns in every period.
+
+Make every transfer while ``clk`` runs. A transfer made with ``clk`` stopped has
+no defined result.
 
 Registers
 ---------
@@ -281,8 +297,8 @@ as 0.
      - ``COMMIT``
      - read, write
      - 0x0000
-     - writing bit 0 as 1 commits the settings; bit 0 reads 1 while a commit
-       waits for the next ramp
+     - writing bit 0 as 1 commits the settings, and writing 0 has no effect;
+       bit 0 reads 1 while a commit waits for the next ramp
    * - 0x03
      - ``READS``
      - read, write
@@ -321,6 +337,7 @@ as 0.
      - bit 0 commit waiting, bit 1 ramp accepted (set by an accepted ramp start,
        cleared by any event that abandons the ramp, still set after the ramp
        completes), bit 2 BIST running, bit 3 BIST done, bit 4 BIST passed
+       (bits 3 and 4 are cleared when a run starts)
    * - 0x0A
      - ``FRAME_ERRORS``
      - read clears, writes ignored
@@ -335,7 +352,7 @@ as 0.
      - ``BIST``
      - write
      - 0x0000
-     - writing bit 0 as 1 starts a BIST run
+     - writing bit 0 as 1 starts a BIST run; reads 0
    * - 0x0D
      - ``BIST_FAIL``
      - read
@@ -347,20 +364,44 @@ as 0.
      - read, write
      - 0x0000
      - bit 0 ``JUMP_OFF``: while the working set's bit is 1, no jump is
-       flagged (release 1.2)
+       flagged
    * - 0x0F
      - ``REVISION``
      - read
-     - 0x0103
-     - layout revision, bits 15 to 8 major and bits 7 to 0 minor (release
-       1.3)
+     - 0x0200
+     - layout revision, bits 15 to 8 major and bits 7 to 0 minor
 
-``OPTIONS`` and ``REVISION`` are new in release 1.2. Releases 1.0 and 1.1 have
-no register at 0x0E and 0x0F, so both read 0 there as unused addresses. A
-``REVISION`` of 0 therefore tells you that the chip is release 1.1 or older.
-Release 1.2 reads 0x0102 and release 1.3 reads 0x0103. The access of ``FRAME_ERRORS`` and
-``LOST`` in the table is that of release 1.3. Release 1.2 and older clear them on a write
-instead.
+This page describes release 2.0, which reads 0x0200 in ``REVISION``. Read
+``REVISION`` to tell an older chip apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REVISION``
+     - release
+     - differences from this page
+   * - 0x0000
+     - 1.1 or older
+     - no ``OPTIONS`` or ``REVISION`` (0x0E and 0x0F read 0 as unused
+       addresses); ``FRAME_ERRORS`` and ``LOST`` as in release 1.2
+   * - 0x0102
+     - 1.2
+     - a read leaves ``FRAME_ERRORS`` and ``LOST`` as they are, and a write to
+       either clears it at the end of the write, a clear in the cycle of an
+       increment winning
+   * - 0x0103
+     - 1.3
+     - as this page, except the three cases below
+   * - 0x0200
+     - 2.0
+     - this page
+
+In releases 1.3 and older a sample enters the FIFO one rising edge of
+``in_clk`` after its second beat, so the last sample before ``in_clk`` stops
+waits for the next edge. ``PIPELINE_RESET`` held or set during a BIST run stops
+the compare of the reads made meanwhile, and a faulty macro can then pass. The
+input port takes its first beat one edge later after each reset than the
+Resets table gives.
 
 Error counters
 ~~~~~~~~~~~~~~
@@ -369,19 +410,14 @@ Error counters
 counts lost samples. A frame error or a lost sample is counted within 200 ns of the second beat of
 its sample. A saturated counter counts no further event until it is cleared.
 
-In release 1.3 a read clears the counter that it reads. The chip captures the read data in one
+A read clears the counter that it reads. The chip captures the read data in one
 ``clk`` cycle, about 40 ns after edge 7 of the read, and the counter restarts in that same cycle.
 An event in that cycle is not in the value that you read, and it leaves the counter at 1, so
 your next read returns it. Below saturation the counts that you read therefore add up to the
 events. Writes to 0x0A and 0x0B are ignored, so a host written for release 1.2, which reads
-a counter and then writes it to clear it, loses no count on release 1.3. A read that stops after
+a counter and then writes it to clear it, loses no count. A read that stops after
 edge 7 but before edge 32 still clears the counter, and its count is lost, so always complete
-the 32 edges of a counter read. Read the counters only while ``clk`` runs. A read with ``clk``
-stopped returns 0, and the counter is cleared once ``clk`` runs again.
-
-In release 1.2 and older a read leaves the counter as it is, and a write to 0x0A or 0x0B clears
-it at the end of the write. Events counted between your read and that write are cleared unread,
-and a clear in the cycle of an increment wins.
+the 32 edges of a counter read.
 
 Settings
 ~~~~~~~~
@@ -433,6 +469,14 @@ Requests that meet
        ramp is abandoned
    * - BIST started during a BIST run, its last cycle included
      - ignored
+   * - ``PIPELINE_RESET`` held, set or cleared during a BIST run
+     - no effect on the run, whose result is that of a run without it (with
+       B2.1 failing, ``STATUS`` 0x0008 and ``BIST_FAIL`` 0x0080 after it)
+   * - ``rst_n`` during a BIST run
+     - the run stops, and ``STATUS`` bits 2 to 4 read 0; ``A_BIST_EN`` falls at
+       once, also in the cycle after a BIST operation, which leaves the word of
+       that operation undefined, and the next ramp initializes every pixel
+       that it uses
    * - a soft reset during an SPI transfer
      - the transfer completes; soft resets never touch the SPI slave or the
        registers
@@ -441,21 +485,12 @@ Requests that meet
    * - a commit and a ramp start in the same cycle
      - the commit applies from the next ramp start
    * - a read of ``FRAME_ERRORS`` or ``LOST`` in the cycle of an increment
-       (release 1.3)
      - the read returns the count before the increment, and the counter restarts at 1
    * - a read of ``FRAME_ERRORS`` or ``LOST`` at 0xFFFF in the cycle of an
-       increment (release 1.3)
+       increment
      - the read returns 0xFFFF, and the counter restarts at 1
-   * - a write to ``FRAME_ERRORS`` or ``LOST`` (release 1.3)
+   * - a write to ``FRAME_ERRORS`` or ``LOST``
      - ignored, and the count is kept
-   * - a read of ``FRAME_ERRORS`` or ``LOST`` with ``clk`` stopped (release 1.3)
-     - the read returns 0, and the counter is cleared when ``clk`` runs again
-   * - a read of ``FRAME_ERRORS`` or ``LOST`` in the cycle of an increment
-       (release 1.2 and older)
-     - the read returns the value before or after it; the order is free
-   * - a write that clears ``FRAME_ERRORS`` or ``LOST`` in the cycle of an
-       increment (release 1.2 and older)
-     - the counter reads 0 afterwards; the clear wins
    * - ``OPTIONS`` written mid-ramp
      - the ramp in progress keeps its ``JUMP_OFF`` to its last read; the new
        value applies after a commit, from the next ramp start
@@ -463,7 +498,7 @@ Requests that meet
      - one commit, which takes ``OPTIONS`` as written before the ramp start
        that takes it; samples already in the pipeline keep the old value
    * - a write to ``REVISION``
-     - ignored, and ``REVISION`` still reads 0x0102 in release 1.2 and 0x0103 in release 1.3
+     - ignored, and ``REVISION`` still reads 0x0200
    * - a setting written in the cycle of the ramp start that takes a waiting
        commit
      - the working set takes the value from before the write; the new value
@@ -479,6 +514,7 @@ Resets
      - clears
      - what the other domains see meanwhile
      - minimum length
+     - first access after it
    * - ``rst_n`` low
      - everything but the SRAM contents: the SPI slave at once, the
        ``clk`` and ``in_clk`` domains at once, released through a
@@ -486,11 +522,17 @@ Resets
      - nothing else runs
      - 40 ns, and 3 periods of ``in_clk`` if it runs, with ``spi_csn``
        high
+     - the input port takes a beat from the third rising edge of ``in_clk``
+       after ``rst_n`` rises, and the SPI slave takes a transfer whose
+       ``spi_csn`` falls after ``rst_n`` rises
    * - ``INPUT_RESET``
-     - pad capture, beat assembly, the FIFO (both pointers and their
-       synchronizers, each side through its own reset synchronizer)
+     - beat assembly, the FIFO (both pointers and their synchronizers, each
+       side through its own reset synchronizer)
      - the pipeline issues nothing; the ramp is abandoned
      - 3 periods of ``in_clk`` plus 3 periods of ``clk``
+     - the input port takes a beat from the third rising edge of ``in_clk``
+       after the ``clk`` edge at which the write that clears the bit changes
+       ``CONTROL``
    * - ``PIPELINE_RESET``
      - issue, tags, the update pipeline, segment close and the result
        formatter; the SRAM contents stay
@@ -498,8 +540,13 @@ Resets
        abandoned; a record being sent is cut off at once, so a word 0
        without its word 1 must be discarded
      - 12 periods of ``clk``
+     - issue takes a sample at the FIFO's head from the third rising edge of
+       ``clk`` after the one at which the write that clears the bit changes
+       ``CONTROL``
 
-No port takes a transfer while the logic behind it is in reset. The first
+An edge of ``in_clk`` that comes within a flop's recovery time of the reset's
+release may not count, so the input port can take its first beat one edge
+later. No port takes a transfer while the logic behind it is in reset. The first
 sample after any reset that is accepted is an ``in_ramp`` sample. ``in_clk``
 may stop at any time; the FIFO then stays empty.
 
