@@ -64,9 +64,9 @@
       "+test=quarter_rate",
       "+test=jumps,calibration",
       "+test=noise",
-      "+test=frames",
+      "+test=frames,last_beat",
       "+test=resets,calibration_resets",
-      "+test=bist",
+      "+test=bist,bist_pipeline_reset,bist_reset",
       "+test=registers,setting_at_commit",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -86,6 +86,7 @@ module newburgh_tb;
   real window;
   bit clk_run;
   bit in_clk_run;
+  bit in_clk_hold_high;
   bit junk_enable;
   bit verbose;
   bit state_check_wanted;
@@ -211,7 +212,7 @@ module newburgh_tb;
     #(in_phase);
     forever begin
       #(in_period / 2.0);
-      if (in_clk_run || in_clk)
+      if (in_clk_run || (in_clk && !in_clk_hold_high))
         in_clk = ~in_clk;
     end
   endtask
@@ -822,16 +823,17 @@ module newburgh_tb;
     max_reads = value;
   endtask
 
-  task automatic wait_bist_done(realtime started);
+  task automatic wait_bist_done(realtime started, int failures = 0);
     int value = STATUS_RUNNING;
+    int ended = failures ? STATUS_DONE : STATUS_DONE | STATUS_PASSED;
     while (!(value & STATUS_DONE)) begin
       #(5000.0);
       spi_read(ADDRESS_STATUS, value);
       if ($realtime - started > 130000.0)
         fail($sformatf("BIST still running after %0.0f ns, STATUS 0x%04h", $realtime - started, value));
     end
-    if (!(value & STATUS_PASSED) || (value & STATUS_RUNNING))
-      fail($sformatf("BIST ended with STATUS 0x%04h", value));
+    if ((value & (STATUS_RUNNING | STATUS_DONE | STATUS_PASSED)) != ended)
+      fail($sformatf("BIST ended with STATUS 0x%04h, expected bits 4 to 2 as in 0x%04h", value, ended));
 
     // The read that saw the run done sampled STATUS within 100 ns of its edge 7, and March C- takes
     // 10,240 operations of one cycle each.
@@ -842,9 +844,10 @@ module newburgh_tb;
     issue_hold = 0;
     bist_running = 0;
     bist_done = 1;
-    bist_passed = 1;
-    check_register(ADDRESS_BIST_FAIL, 0, "BIST_FAIL");
-    note($sformatf("BIST passed after %0.0f ns", $realtime - started));
+    bist_passed = failures == 0;
+    check_register(ADDRESS_BIST_FAIL, failures, "BIST_FAIL");
+    note($sformatf("BIST %s after %0.0f ns, BIST_FAIL 0x%04h", failures ? "failed" : "passed", $realtime - started,
+                   failures));
   endtask
 
   // full load, with the power window over one ramp
@@ -1449,6 +1452,94 @@ module newburgh_tb;
     note("FIFO of eight samples, and the next ramp accepted");
   endtask
 
+  // A sample whose second beat is the last rising edge of in_clk, with in_clk then stopped low and high.
+  // Its record must leave at the delay of the others, and a sample lost at that edge must be counted,
+  // with no later edge of in_clk.
+  task automatic test_last_beat();
+    int burst = 12;
+    int depth = 8;
+    int group;
+    realtime last_edge;
+    string level;
+
+    configure(2, 8, 16'hFFFF, 200, 0, 0);
+    fill_plain(8);
+
+    for (int high = 0; high < 2; high++) begin
+      if (high)
+        level = "high";
+      else
+        level = "low";
+
+      // send the ramp and stop in_clk after its last edge
+      send_ramp(8, 2, RATE_FULL, 1);
+      group = current_group;
+      @(posedge in_clk);
+      last_edge = $realtime;
+      #(1.0 + 3.0 * high);
+      in_clk_hold_high = high;
+      in_clk_run = 0;
+      #(1.0);
+      in_valid = 0;
+      in_data = 0;
+
+      // wait for the eight records with clk running
+      while (group_received[group] < 8 && $realtime < last_edge + 1000.0)
+        #(period);
+      if (group_received[group] < 8)
+        fail($sformatf("%0d of 8 records within 1000 ns of the last in_clk edge, in_clk stopped %s",
+                       group_received[group], level));
+      note($sformatf("in_clk stopped %s after the last beat: records %0.0f to %0.0f ns after their samples, the last %0.0f ns after the last in_clk edge",
+                     level, group_latency_min[group], group_latency_max[group],
+                     group_last_time[group] - last_edge));
+      if (group_latency_max[group] - group_latency_min[group] > period)
+        fail($sformatf("records %0.0f to %0.0f ns after their samples with in_clk stopped %s, not at one delay",
+                       group_latency_min[group], group_latency_max[group], level));
+      check_counters();
+      check_status(STATUS_ACCEPTED);
+
+      // restart in_clk on its grid
+      in_clk_hold_high = 0;
+      in_clk_run = 1;
+      repeat (4)
+        idle_beat();
+    end
+
+    // Stop clk so that the FIFO fills, and send a burst whose last lost sample ends at the last in_clk
+    // edge. LOST must count every lost sample while in_clk stands still.
+    @(negedge clk);
+    clk_run = 0;
+    #(2.0 * period);
+    for (int i = 0; i < burst; i++) begin
+      beat(1, 8'((16'h3000 + i) >> 8), i == 0, 0);
+      beat(1, 8'(16'h3000 + i), 0, 0);
+    end
+    @(posedge in_clk);
+    #(1.0);
+    in_clk_run = 0;
+    in_valid = 0;
+    in_data = 0;
+    #(2.0 * period);
+    clk_run = 1;
+    for (int i = 0; i < depth; i++)
+      push_sample(16'h3000 + i, i == 0, 0);
+    lost += burst - depth;
+    #(300.0);
+    check_counters();
+    note($sformatf("%0d of a burst of %0d samples lost, the last at the last in_clk edge, all counted",
+                   burst - depth, burst));
+
+    // restart in_clk and take a ramp
+    in_clk_run = 1;
+    repeat (4)
+      idle_beat();
+    send_ramp(8, 2, RATE_FULL);
+    drain();
+    check_counters();
+    check_status(STATUS_ACCEPTED);
+    note("ramp after in_clk restarted");
+  endtask
+
   // resets
   task automatic resume_after_reset();
     configure(4, 16, 16'hFFFF, 200, 0, 0);
@@ -1845,6 +1936,116 @@ module newburgh_tb;
     drain();
     check_counters();
     note("BIST with samples in flight, then a ramp");
+  endtask
+
+  // BIST with PIPELINE_RESET held, on the first run after rst_n and on a later one. The reset stops only
+  // the pipeline, so both runs end done and passed, and a ramp follows.
+  task automatic test_bist_pipeline_reset();
+    realtime started;
+
+    chip_reset(100.0);
+    for (int run = 0; run < 2; run++) begin
+      control_write(2);
+      bist_start_write();
+      started = spi_edge31_time;
+      wait_bist_done(started);
+      check_status();
+      control_write(0);
+      note($sformatf("BIST run %0d after rst_n with PIPELINE_RESET held", run + 1));
+    end
+    configure(4, 16, 16'hFFFF, 200, 0, 0);
+    fill_plain(16);
+    add_step(6, 2, 1000);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    check_status();
+    note("ramp after BIST runs under PIPELINE_RESET");
+  endtask
+
+  // rst_n at three points of a BIST run, then a ramp of three reads. rst_n clears A_BIST_EN and the
+  // macro clock enable at once, so the last macro edge before it is a BIST edge, and the next one is
+  // the read of a read-0 sample, over a thousand cycles after A_BIST_EN fell.
+  task automatic test_bist_reset();
+    realtime delays [3] = '{2000.0, 47003.0, 96007.0};
+    realtime lengths [3] = '{40.0, 70.0, 100.0};
+
+    for (int step = 0; step < 3; step++) begin
+      bist_start_write();
+      #(delays[step]);
+      check_status(STATUS_RUNNING | STATUS_DONE);
+      chip_reset(lengths[step]);
+      configure(3, 8, 16'hFFFF, 200, 0, 0);
+      fill_plain(8);
+      add_step(step + 3, 1, 1000);
+      send_ramp(8, 3, RATE_FULL);
+      drain();
+      check_counters();
+      check_status();
+      note($sformatf("rst_n of %0.0f ns about %0.0f ns into a BIST run, then a ramp", lengths[step],
+                     delays[step]));
+    end
+  endtask
+
+  // BIST with data output bit 37 of macro B2.1 held at 0 by the bound fault module. Every run must report
+  // that macro, with PIPELINE_RESET held or not, because the reset stops only the pipeline.
+  task automatic test_bist_fault();
+    int failures = 1 << (3 * SRAM_FAULT_BANK + SRAM_FAULT_COLUMN);
+    realtime started;
+
+    if (!sram_fault_bound)
+      fail("no SRAM fault module is bound to macro B2.1, so this test cannot run");
+    sram_fault_on = 1;
+
+    // the fault found without the reset
+    bist_start_write();
+    started = spi_edge31_time;
+    wait_bist_done(started, failures);
+    check_status();
+    note("fault found with the pipeline running");
+
+    // PIPELINE_RESET held through a later run, then through the first run after rst_n
+    for (int run = 0; run < 2; run++) begin
+      if (run == 1)
+        chip_reset(100.0);
+      control_write(2);
+      bist_start_write();
+      started = spi_edge31_time;
+      wait_bist_done(started, failures);
+      check_status();
+      control_write(0);
+      if (run)
+        note("fault found with PIPELINE_RESET held, first run after rst_n");
+      else
+        note("fault found with PIPELINE_RESET held, later run");
+    end
+
+    // Set and clear PIPELINE_RESET inside a run, with the fault present only while the reset holds, so
+    // that every mismatch falls under it. The window lies in the r1,w0 element that ascends from 31 us.
+    sram_fault_on = 0;
+    bist_start_write();
+    started = spi_edge31_time;
+    #(31000.0 - ($realtime - started));
+    control_write(2);
+    sram_fault_on = 1;
+    #(10000.0);
+    sram_fault_on = 0;
+    control_write(0);
+    wait_bist_done(started, failures);
+    check_status();
+    note("fault found while PIPELINE_RESET was held inside the run");
+
+    // the macro good again
+    bist_start_write();
+    started = spi_edge31_time;
+    wait_bist_done(started);
+    check_status();
+    configure(4, 16, 16'hFFFF, 200, 0, 0);
+    fill_plain(16);
+    send_ramp(16, 4, RATE_FULL);
+    drain();
+    check_counters();
+    note("BIST passed and a ramp processed with the fault removed");
   endtask
 
   // registers
@@ -2989,6 +3190,7 @@ module newburgh_tb;
     spi_mosi = 0;
     clk_run = 1;
     in_clk_run = 1;
+    in_clk_hold_high = 0;
     junk_enable = 0;
     word0 = 0;
     word0_cycle = 0;
@@ -3096,6 +3298,10 @@ module newburgh_tb;
         "frames": test_frames();
         "resets": test_resets();
         "bist": test_bist();
+        "bist_pipeline_reset": test_bist_pipeline_reset();
+        "bist_reset": test_bist_reset();
+        "bist_fault": test_bist_fault();
+        "last_beat": test_last_beat();
         "registers": test_registers();
         "random": test_random();
         "counters": test_counters();

@@ -71,6 +71,14 @@ package rfp_model_pkg;
   longint probe_lost_edge;
   longint probe_commit_edge;
 
+  // Macro fault for BIST tests. A module bound into the SRAM model sets sram_fault_bound, and holds data
+  // output bit SRAM_FAULT_BIT of macro B2.1 at 0 while sram_fault_on is 1.
+  localparam int SRAM_FAULT_BANK = 2;
+  localparam int SRAM_FAULT_COLUMN = 1;
+  localparam int SRAM_FAULT_BIT = 37;
+  bit sram_fault_bound = 0;
+  bit sram_fault_on = 0;
+
   // counts for the tests
   int jump_flags;
   int tested_differences;
@@ -383,6 +391,26 @@ package rfp_model_pkg;
     next_pixel++;
     has_record = model_update(pixel, y, read, record);
     return SAMPLE_ISSUED;
+  endfunction
+
+  // bank and column of a macro from an instance path inside it, or -1
+  function automatic void macro_place(string path, output int bank, output int column);
+    bank = -1;
+    column = -1;
+    for (int i = 0; i + 13 < path.len(); i++) begin
+      if (path.substr(i, i + 11) == "u_band_north")
+        bank = 0;
+      if (path.substr(i, i + 11) == "u_band_south")
+        bank = 2;
+    end
+    for (int i = 0; i + 13 < path.len(); i++) begin
+      if (path.substr(i, i + 12) == "u_even_column")
+        column = path.getc(i + 13) - "0";
+      if (path.substr(i, i + 11) == "u_odd_column") begin
+        column = path.getc(i + 12) - "0";
+        bank += 1;
+      end
+    end
   endfunction
 
   // stored state check, answered by monitors bound to the SRAM model

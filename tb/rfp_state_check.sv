@@ -1,4 +1,4 @@
-// Stored state and register event monitors
+// Bound monitors and SRAM fault
 
 module rfp_state_check
   import rfp_model_pkg::*;
@@ -6,28 +6,13 @@ module rfp_state_check
   input logic [63:0] memory [0:1023]
 );
 
-  int bank = -1;
-  int column = -1;
+  int bank;
+  int column;
 
   // Take the bank and column from the instance path. The RTL and the flattened netlist of the
   // mutant runs both keep the band and column names in it.
-  initial begin
-    string path = $sformatf("%m");
-    for (int i = 0; i + 13 < path.len(); i++) begin
-      if (path.substr(i, i + 11) == "u_band_north")
-        bank = 0;
-      if (path.substr(i, i + 11) == "u_band_south")
-        bank = 2;
-    end
-    for (int i = 0; i + 13 < path.len(); i++) begin
-      if (path.substr(i, i + 12) == "u_even_column")
-        column = path.getc(i + 13) - "0";
-      if (path.substr(i, i + 11) == "u_odd_column") begin
-        column = path.getc(i + 12) - "0";
-        bank += 1;
-      end
-    end
-  end
+  initial
+    macro_place($sformatf("%m"), bank, column);
 
   // compare every pixel of this bank
   always @(state_check) begin
@@ -49,6 +34,34 @@ module rfp_state_check
 endmodule
 
 bind SRAM_1P_behavioral_bm_bist rfp_state_check u_state_check (.memory(memory));
+
+module rfp_sram_fault;
+
+  import rfp_model_pkg::*;
+
+  int bank;
+  int column;
+  bit faulty = 0;
+
+  // find macro B2.1
+  initial begin
+    macro_place($sformatf("%m"), bank, column);
+    faulty = bank == SRAM_FAULT_BANK && column == SRAM_FAULT_COLUMN;
+    if (faulty)
+      sram_fault_bound = 1;
+  end
+
+  // hold one data output bit at 0
+  always @(sram_fault_on) begin
+    if (faulty && sram_fault_on)
+      force RM_IHPSG13_1P_1024x64_c2_bm_bist.A_DOUT[SRAM_FAULT_BIT] = 1'b0;
+    else if (faulty)
+      release RM_IHPSG13_1P_1024x64_c2_bm_bist.A_DOUT[SRAM_FAULT_BIT];
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist rfp_sram_fault u_sram_fault ();
 
 module rfp_register_probe
   import rfp_model_pkg::*;
