@@ -29,6 +29,8 @@ TIMEOUT_NS = 150000.0
 Q_DELAY_NS = 0.1
 ID_VALUE = 0x4E52
 ADDRESS_ID = 0x00
+ADDRESS_CONTROL = 0x01
+PIPELINE_RESET = 0x0002
 ADDRESS_STATUS = 0x09
 ADDRESS_BIST = 0x0C
 ADDRESS_BIST_FAIL = 0x0D
@@ -94,7 +96,7 @@ def bind_instance(netlist, instance, module, target):
     Path(target).write_text(text)
 
 
-def top_module(macros):
+def top_module(macros, pipeline_reset):
     lines = [
         "`timescale 1ns/1ps",
         "module bist_final_top;",
@@ -151,6 +153,14 @@ def top_module(macros):
             "  end",
             "",
         ]
+    hold_reset = [
+        "    // hold the pipeline reset through the run",
+        f"    transfer(1'b1, 7'h{ADDRESS_CONTROL:02X}, 16'h{PIPELINE_RESET:04X}, value);",
+        "",
+    ] if pipeline_reset else []
+    release_reset = [
+        f"    transfer(1'b1, 7'h{ADDRESS_CONTROL:02X}, 16'h0000, value);",
+    ] if pipeline_reset else []
     lines += [
         "  // Drive spi_mosi after each falling edge and sample spi_miso just before each rising edge.",
         "  // Note the cycles of edges 7 and 31, where the chip reads and writes its register.",
@@ -190,6 +200,7 @@ def top_module(macros):
         f"    transfer(1'b0, 7'h{ADDRESS_ID:02X}, 16'h0000, value);",
         "    $display(\"BIST ID %04h\", value);",
         "",
+    ] + hold_reset + [
         "    // start every macro at once",
         f"    transfer(1'b1, 7'h{ADDRESS_BIST:02X}, 16'h0001, value);",
         "    start_cycle = edge31_cycle;",
@@ -212,6 +223,7 @@ def top_module(macros):
         f"    for (int i = 0; i < {MACRO_COUNT}; i++)",
         "      $display(\"BIST MACRO %0d enabled %0d operations %0d unknown %0d\", i, enabled[i], operations[i],",
         "               unknown[i]);",
+    ] + release_reset + [
         "    $finish;",
         "  end",
         "",
@@ -232,7 +244,7 @@ def check(options):
     netlist = Path(options.netlist) if options.netlist else Path(options.build) / "final.v"
     if not netlist.is_file():
         raise CheckError(f"{netlist} is missing")
-    work = Path(options.work) / ("stuck" if options.stuck else "normal")
+    work = Path(options.work) / (("stuck" if options.stuck else "normal") + ("_reset" if options.pipeline_reset else ""))
     work.mkdir(parents=True, exist_ok=True)
     macros = find_macros(netlist)
     say(f"netlist {netlist}, {len(macros)} macros")
@@ -262,7 +274,9 @@ def check(options):
 
     # build and run
     top_path = work / "bist_final_top.sv"
-    top_path.write_text(top_module(macros))
+    top_path.write_text(top_module(macros, options.pipeline_reset))
+    if options.pipeline_reset:
+        say("PIPELINE_RESET held from before the start until after BIST_FAIL is read")
     image = work / "bist_final.vvp"
     say("compiling with Icarus")
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "bist_final_top", "-o", str(image)]
@@ -335,6 +349,8 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "simchecks" / "bist"))
     parser.add_argument("--stuck", metavar="BANK.COLUMN:BIT",
                         help="hold one data bit of that macro at 0 and expect the run to fail on it alone")
+    parser.add_argument("--pipeline-reset", action="store_true",
+                        help="hold PIPELINE_RESET through the run, which must not change its result")
     options = parser.parse_args()
     return run_check(check, options, say)
 

@@ -17,10 +17,11 @@ scan-flush:
 	python3 scripts/scan_flush.py --build $(CHECK_BUILD) --work $(SIM_SCRATCH)/scan $(USED_SPARES_OPTION)
 
 # March C- of all twelve macros over SPI, then again with one data bit of B2.1 stuck, which must
-# fail on that macro alone
+# fail on that macro alone, also with PIPELINE_RESET held through the run
 bist-final:
 	python3 scripts/bist_final.py --build $(BIST_BUILD) --work $(BIST_WORK)
 	python3 scripts/bist_final.py --build $(BIST_BUILD) --work $(BIST_WORK) --stuck 2.1:37
+	python3 scripts/bist_final.py --build $(BIST_BUILD) --work $(BIST_WORK) --stuck 2.1:37 --pipeline-reset
 
 # idle and quarter rate against full load
 power-ratios:

@@ -37,21 +37,27 @@ macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.38
 
 # The stored pixel state is checked against the model by a monitor bound into the SRAM model,
 # which the design's own bench may not do. The second run binds the probe that confirms the
-# counter and commit sweeps hit the capture cycle.
+# counter and commit sweeps hit the capture cycle, and the third holds data bit 37 of B2.1 at 0
+# through BIST runs with and without PIPELINE_RESET.
 [[extra_bench]]
 top = "newburgh_tb"
 files = ["tb/rfp_model_pkg.sv", "tb/newburgh_tb.sv", "tb/rfp_state_check.sv"]
-plusargs = ["+test=jumps +stored_state", "+test=clear_on_read,setting_at_commit"]
+plusargs = ["+test=jumps +stored_state", "+test=clear_on_read,setting_at_commit", "+test=bist_fault"]
 
 # a sample written one edge of in_clk after its second beat
 [[fault]]
 patch = "tests/faults/input_registered_beats.patch"
 fails = "bench"
 
-# BIST mismatches lost while PIPELINE_RESET is held
+# BIST mismatches lost while PIPELINE_RESET is held. Only a stuck bit inside a macro shows them,
+# which the design's bench may not reach and a failing extra bench run does not count for, so the
+# own BIST check runs on the patched synthesis.
 [[fault]]
 patch = "tests/faults/bist_pipeline_reset.patch"
-fails = "bench"
+build = "make synth NUM_CORES=4"
+command = "python3 scripts/bist_final.py --netlist build/newburgh/synth.v --work build/fault_bist --stuck 2.1:37 --pipeline-reset"
+says = "FAIL BIST_FAIL 000, expected 080"
+needs = ["build/newburgh/synth.v"]
 
 # A_BIST_EN check on the gated macro clock, which blames an rst_n on the next access
 [[fault]]
