@@ -176,12 +176,12 @@ Second review
 Release 1.2 change
 ------------------
 
-The change plan of release 1.2 (``doc/specification.rst``, Release 1.2 change, with the new rows
-of ``doc/interface.rst``) was reviewed in the same way, by working cases through normal
+The change plan of release 1.2 (``doc/specification.rst`` at commit c7ab8b6, Release 1.2 change,
+with the new rows of ``doc/interface.rst``) was reviewed in the same way, by working cases through normal
 operation, scan shift and capture, BIST, each reset, the commit and the budgets. Rows R1 to R5
 are that review's findings, and rows R6 to R9 are faults of the plan's first outline. The bench
 runs below are those of ``signoff run signoff/newburgh_eco.toml --only bench`` on the patched
-copy.
+copy, and the make targets named below run at commit c7ab8b6.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +279,11 @@ Release 1.3 change
 ------------------
 
 Rows R10 to R14 are the faults that the review of the change plan of release 1.3
-(``doc/specification.rst``, Release 1.3 change, with the counter rules of ``doc/interface.rst``)
-showed, each with its failing case. The bench runs below are those of ``signoff run
-signoff/newburgh_eco13.toml --only bench`` on the patched copy.
+(``doc/specification.rst`` at commit c7ab8b6, Release 1.3 change, with the counter rules of
+``doc/interface.rst``) showed, each with its failing case. The bench runs below are those of
+``signoff run signoff/newburgh_eco13.toml --only bench`` on the patched copy, and the make targets
+named below run at commit c7ab8b6. Release 2.0 carries the RTL of release 1.3, so rows R15 to R22
+hold for it too, and its bench runs these tests through ``signoff/newburgh.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -413,4 +415,61 @@ mismatch with the RTL of either release. It also ran a small simulation of ``rfp
      - None in this release, since a clear at the end of the transfer needs a new flop and a new
        strobe. :doc:`interface` says to complete every read of a counter.
      - none: a test of it would fail on release 1.3
+
+Release 2.0
+-----------
+
+Rows R23 to R25 are defects of release 1.3 that were shown after its release, each with its
+failing case. Release 2.0 mends them in ``rtl/`` and is a new layout, so no change plan on a
+frozen database was needed. Each row has a test that fails on release 1.3's RTL and passes on
+release 2.0's, and a ``[[fault]]`` of ``signoff/newburgh.toml`` that puts the defect back. The
+faults of R23 and R25 must fail the design's bench. Only a stuck bit inside a macro shows R24,
+which the design's bench may not reach, and the sign-off does not count a failing extra bench run
+as a catch, so the fault of R24 must fail the own BIST check (``scripts/bist_final.py --stuck 2.1:37
+--pipeline-reset``) on the synthesis of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R23
+     - A ramp of 2 reads of 8 pixels at the full rate, with ``in_clk`` stopped 1 to 9 ns after
+       edge 32, the second beat of the last sample. The records of pixels 0 to 6 leave about
+       133 ns after their second beats, and that of pixel 7 not within 5 us, because the input
+       unit registers the pad inputs and writes a sample into the FIFO at the edge after its
+       second beat.
+     - high
+     - The beat assembly, the FIFO write and the lost-sample count take the pad inputs at the
+       edge itself.
+     - ``+test=frames,last_beat``: ``in_clk`` held low and held high after the last beat, and a
+       sample lost at that edge counted in ``LOST``; fault ``input_registered_beats.patch``
+   * - R24
+     - ``PIPELINE_RESET`` held through a BIST run with data bit 37 of B2.1 stuck at 0 gives
+       ``STATUS`` 0x0018 and ``BIST_FAIL`` 0x0000, because the bands' BIST capture and compare
+       stages are held by the pipeline reset while the controller runs.
+     - high
+     - Those four flops are reset by the ``clk`` reset, as the controller is. The run then gives
+       0x0008 and 0x0080.
+     - extra bench ``+test=bist_fault`` of ``signoff/newburgh.toml`` (the stuck bit, with the
+       reset held on a later run, on the first run after ``rst_n``, and set and cleared inside a
+       run), ``+test=bist_pipeline_reset`` on good macros, ``make bist-final`` on the final
+       netlist with the reset held; fault ``bist_pipeline_reset.patch``
+   * - R25
+     - ``rst_n`` for 40 to 100 ns during a BIST run, then a ramp of 3 reads of 8 pixels. The
+       ``A_BIST_EN`` assertion fails at the first access of bank 0, because it samples the gated
+       macro clock and compares the last BIST edge before the reset with that access, which
+       comes thousands of cycles after ``A_BIST_EN`` fell.
+     - medium
+     - The assertion holds the datasheet's rule in cycles of ``clk`` in ``rfp_bank_band`` and is
+       off while the reset is asserted. The specification states what ``rst_n`` does to
+       ``A_BIST_EN``.
+     - ``+test=bist,bist_pipeline_reset,bist_reset``: ``rst_n`` of 40, 70 and 100 ns at 2, 47 and
+       96 us into a run, each followed by a ramp checked against the model; fault
+       ``bist_enable_check.patch``. The power-up case, with the flops starting with ``A_BIST_EN``
+       high, has no test, because the bench cannot set the flops' start values.
 

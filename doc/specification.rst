@@ -264,7 +264,7 @@ Clocks and clock gating
    * - ``in_clk``
      - west pad
      - 100 MHz, any phase
-     - pad capture, beat assembly, FIFO write side
+     - beat assembly, FIFO write side
    * - ``spi_sck``
      - south pad
      - up to 20 MHz, only during a transfer
@@ -282,9 +282,15 @@ synthesis sit under these for every register group of four or more flops that
 shares an enable (``CLOCK_GATE_MIN_FLOPS``), the bank capture (t2) and write
 (t7) registers among them. A smaller group keeps its value through a hold mux. A bank's macro gate is open
 at its read and write edges (t1, t8), on every cycle of a BIST run, and for
-one edge before and one after each change of ``A_BIST_EN``, with both macro
-enables low at those two edges. ``A_MEN`` and ``A_BIST_MEN`` are high only in
-a cycle whose closing edge accesses that macro.
+one edge before and one after each change of ``A_BIST_EN``. ``A_MEN`` and
+``A_BIST_MEN`` are high only in a cycle whose closing edge accesses that macro.
+The macro's datasheet allows no operation in the cycle before or after a change
+of ``A_BIST_EN``, so both enables of every macro are low at the ``clk`` edges
+on each side of a change, which ``rfp_bank_band`` asserts in cycles of
+``clk``. ``rst_n`` is the exception. It clears ``A_BIST_EN`` and the macro
+gate enable at once, in any cycle, also in the cycle after a BIST operation,
+which leaves only the word of that operation undefined. The assertion is
+therefore off while the reset is asserted.
 
 Clock tree skew budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +385,8 @@ off. It asserts on both sides at once and asynchronously, so it never waits for
 covers the release through both synchronizers and the return of the write
 side's running flag to ``clk``. The
 soft pipeline reset clears issue, tags, the pipeline, segment close and the
-formatter, with the FIFO output read and dropped meanwhile; its minimum of
+formatter, but not the BIST controller and the BIST stages of the bands, with the
+FIFO output read and dropped meanwhile; its minimum of
 twelve ``clk`` periods covers the eight stages and the formatter. After
 either, samples are dropped until the next accepted ``in_ramp`` sample.
 :doc:`interface` lists what each reset clears.
@@ -417,7 +424,9 @@ their BIST ports, one operation per cycle at the core clock:
 
 Data 0 and 1 are all-zero and all-one words, expanded in each band from one
 pattern bit. Each read is compared in the macro's own capture registers, and a
-mismatch sets its ``BIST_FAIL`` bit. A start waits until the pipeline is
+mismatch sets its ``BIST_FAIL`` bit. The band's BIST capture and compare stages
+are reset with the controller by the ``clk`` reset, so the soft pipeline reset
+neither stops nor hides a run. A start waits until the pipeline is
 empty, then gives one idle macro edge with ``A_BIST_EN`` low, raises
 ``A_BIST_EN``, gives one idle edge, runs the 10,240 operations, gives one idle
 edge, lowers ``A_BIST_EN`` and gives one more idle edge. The run takes about
@@ -486,7 +495,8 @@ Timing budgets
    * - SRAM read path at t2
      - 10 - 7.72 (clock to ``A_DOUT`` with derate) - 0.3 - setup, about 1.6 ns
    * - input port
-     - 4.5 ns max, 1.0 ns min against ``in_clk`` at its pin
+     - 4.5 ns max, 1.0 ns min against ``in_clk`` at its pin, through the beat assembly to the
+       FIFO write and the beat registers
    * - output port
      - 4.0 ns max, 0 ns min against ``out_clk`` at its pin, 8 pF, with the kit's 16 mA output
        cell on every output; the data paths carry 0.5 ns (fast) to 1.1 ns (slow) of added delay
@@ -582,434 +592,27 @@ The flow's global routing step adds one more false path, to the record ports
 (``flow/scripts/global_route_pre.tcl``). Sign-off and the hand-off constraints start from the mode
 files and never see it.
 
-Release 1.2 change
-------------------
+Layout revisions
+----------------
 
-Release 1.2 adds the ``OPTIONS`` and ``REVISION`` registers of the interface as a functional ECO
-of release 1.1's final database. The RTL, testbench and flow scripts of release 1.1 stay as they
-are, so ``make`` still builds that database. ``eco/rtl.patch`` and ``eco/tb.patch`` hold the
-change, ``make`` applies them to a copy in ``build/newburgh_eco/src``, and the stages of
-``flow/eco_change.mk`` carry the change into the layout. ``signoff/newburgh_eco.toml`` signs the
-result off against the same limits, with a ``[frozen]`` table and its own goals.
+Release 2.0 is built by ``make`` from ``rtl/``, which holds the changes of releases 1.2 and 1.3.
+It differs from release 1.3 in three places:
 
-Logic
-~~~~~
+- The input unit assembles the beats straight from the pad inputs, so a sample enters the FIFO,
+  or is counted as lost, at the rising edge of ``in_clk`` that carries its second beat. Release
+  1.3 registers the pad inputs first, and a sample waits for one more edge.
+- The bands' BIST capture and compare stages are reset by the ``clk`` reset. In release 1.3 the
+  pipeline reset holds them, so ``PIPELINE_RESET`` hides the mismatches of a BIST run.
+- The ``A_BIST_EN`` assertion samples ``clk`` instead of the gated macro clock (`Clocks and clock
+  gating`_).
 
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - change
-     - new flops
-   * - ``rfp_registers``
-     - ``OPTIONS`` bit 0 (``setting_jump_off``) and the read mux rows of 0x0E and 0x0F; the
-       ``rfp_revision`` wrapper holds the 16 tie pairs of ``REVISION``
-     - 1
-   * - ``rfp_issue``
-     - ``working_jump_off`` joins the working set at the ramp start that takes the commit
-     - 1
-   * - ``rfp_update``
-     - ``jump_off3`` is copied with ``rn3``, ``sn3`` and ``vg3`` when a read-0 sample enters t3,
-       and ``test4`` takes ``test3 && !jump_off3``
-     - 1
-   * - ``rfp_spi_slave``
-     - no RTL change, but the inputs of its 16 ``read_hold`` registers are copied, because the
-       read mux in front of them changed
-     - 0
-
-``JUMP_OFF`` enters the jump decision at the D input of ``test4``. In run r018 that path had
-+8.791 ns of setup slack and +0.389 ns of hold slack at the slow corner in ``func``, against
-+2.427 ns at ``jump6``, where the margins' signs are registered. Gating ``test4`` keeps the new
-gate off the long path through the margin adders, and because ``test5`` is the only use of
-``test4``, a 0 there means that no jump is flagged while every other case of the state update
-is unchanged. A ramp's samples keep the value that ``jump_off3`` took at their read-0 sample,
-so a commit reaches only ramps that start after it.
-
-The working set, ``working_jump_off`` among it, and a waiting commit are cleared by the chip
-reset only, as before. Neither soft reset touches them, so a calibration ramp that starts after
-a ``PIPELINE_RESET`` or an ``INPUT_RESET`` still runs with the jump test off. ``jump_off3`` has
-no reset and is loaded again by the read-0 sample that every accepted ramp starts with.
-
-``OPTIONS`` crosses from the SPI side as the other settings do. The SPI slave's write request
-crosses into ``clk`` as a synchronized toggle, the register is written in the ``clk`` domain,
-and the commit copies it into the working set in ``rfp_issue``. ``jump_off3`` runs on the
-pipeline's gated clock under the same enable as ``vg3``, so the change adds no crossing and no
-timing exception.
-
-Cone copy
-~~~~~~~~~
-
-No tool computes a functional patch. ``flow/scripts/eco_cones.py`` reads release 1.1's
-synthesized netlist and that of the patched copy, made with the same synthesis settings, and
-simulates the cone in front of every register, SRAM and pad input
-under 8,192 random patterns of the cone's inputs (register outputs by name, constants, the
-revision ties). Cones whose values differ, and the inputs of new registers, are the changed
-ones. Comparing values rather than gates is needed because the two syntheses map equal logic to
-different gates. The comparison gives 20 changed register inputs: the three new flops, the 16
-``read_hold`` registers and ``test4``. ``flow/scripts/eco_edit.tcl`` copies their cones into the
-database, 212 gates after the 102 buffers of technology mapping are left out (the release's
-floorplan step removes those too), moves each changed register input onto its new cone, and
-sweeps the gates left without a load, 121 of them. The copied gates read each release net
-through a buffer of their own (``eco_tap_*``, 143 of them), taken from ahead of the release's
-buffers where a net already has eight loads, so a release net gains one load at most and every
-net that the repairs may change is a new one. Gates that had no
-load in the release, such as the tree's 294 dummy clock loads, are kept. Register names match
-between the netlists, and gate and net names do not.
-
-``setting_jump_off`` is a group of one flop with its own enable, so synthesis gives it a hold
-mux rather than a clock gate, and that mux is part of its copied cone. The cone step stops with
-an error on any new leaf clock gate, which the edit does not create. New flops take the scan flop of the
-release. Each takes its clock, reset and scan enable from the first release register that
-shares its clock and reset in the patched netlist and whose nets have room for one more load,
-so it joins a leaf net of its own clock gate within the fanout limit of eight, and is placed
-beside that register. ``jump_off3`` has no reset and takes a tie-high cell
-of its own, as the release's registers without a reset do. The new flops are stitched into the
-three shortest scan chains after the nearest release register there, which makes the four
-chains 956 flops each.
-
-Revision
-~~~~~~~~
-
-``rfp_revision`` places a kit tie cell for each bit (``u_drive``, its value in 0x0102) and a
-tie of the other value (``u_other``, output open) in the same generate block, both with
-``(* keep *)``. A named step of the edit script places each pair side by side on one row,
-beside the ``read_hold`` register that captures its bit, fixed and ``dont_touch``, and the sweep
-skips them. All 16 read mux bits of 0x0F are copied, because they read the ties. Thirteen of
-the bits read 0 both before and after, so a copy of changed functions alone would keep release
-1.1's mux without a tie on it. To change bit N later as a metal-only fix, move the bit's net
-from ``u_drive``'s output to ``u_other``'s output on Metal1 and Metal2.
-``scripts/check_revision_ties.py`` fails where a bit's tie has no tie of the other value
-beside it.
-
-Spare cells
-~~~~~~~~~~~
-
-About 1% of the logic cells are added as spares, in groups of nine: ``sg13g2_nand2_1``,
-``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
-``sg13g2_xor2_1``, ``sg13g2_buf_1`` and a plain reset flop ``sg13g2_dfrbp_1``. Every spare is
-named ``spare_<group>_<kind>``. Its inputs, the flop's clock, reset and data included, are tied
-low by ``sg13g2_tielo`` cells named ``eco_spare_tie_*`` with at most eight pins each, and its
-outputs are open, so the clock tree gains no sink. The groups are shared out over five regions
-in proportion to their logic cells, a cell counting to the region of its nearest register:
-the update pipeline (update, segment close and issue), the north band, the south band, the
-registers and SPI (with the BIST controller), and the input and output units (input unit and
-formatter). Within a region each group sits at one of evenly spaced cells along a serpentine
-walk over 50 um squares. Spares are fixed and ``dont_touch``. The clock tree check and the scan
-flush leave them out, report how many, and fail on a spare whose output drives a net.
-
-Placement, routing and repair
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The edit removes the metal fill and the filler cells and places every new cell in a free
-site nearest to the middle of what it connects to, with every release cell fixed. It routes
-the changed nets by incremental global and detailed routing. The router can still move
-neighbouring wires and clock trunks, which release 1.1 balanced to 0.474 ns on its routed
-arrivals, so the own clock tree check on the ECO's database judges the tree against the
-0.6 ns limit. A repair round then extracts the edited database, lists the test modes' hold
-misses, and repairs slew, capacitance, setup and hold with every release cell and net held
-``dont_touch``, so that only new cells are sized and new nets buffered. The 20 release registers
-that the copied cones drive stay free, because the resizer cannot put a buffer ahead of a held
-pin.
-It routes what it changed, and the final stage adds fill and the seal ring as release 1.1's
-does.
-
-The spares and ties add about 0.1 points of utilization against the 52% target, and the
-copied cones stay on paths with more than 5 ns of setup slack. The sign-off configuration's
-goals bound the cells added, the setup and hold slack and the skew.
-
-Release 1.3 change
-------------------
-
-Release 1.3 is a metal-only ECO of release 1.2's final database (run r020, commit ad1e577). It
-makes three changes: ``FRAME_ERRORS`` and ``LOST`` are cleared by a read instead of a write,
-``REVISION`` reads 0x0103, and 18 of the 37 clock nets that release 1.2's route moved get their
-release 1.1 wires back. Every cell of release 1.2, fillers included, keeps its master, place and
-orientation, and only metal and via layers change. ``eco/rtl_1_3.patch`` holds the RTL change and
-is applied to the copy in ``build/newburgh_eco13/src`` after release 1.2's patches.
-``flow/scripts/metal_eco_edit.py`` edits the netlist and the wires, and
-``flow/scripts/metal_eco_route.py`` routes the nets that the edit changed.
-``signoff/newburgh_eco13.toml`` signs the result off against the same limits.
-
-Counters cleared on read
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Up to release 1.2 a write clears ``FRAME_ERRORS`` or ``LOST``, and that write comes in an SPI
-transfer of its own after the read. At 20 MHz the shortest time from the read's capture of the
-count to the clear is about 2.9 us. It is made up of the rest of the read transfer, 100 ns with
-``spi_csn`` high, 25 ns to the first edge and the write transfer up to its clear. In those
-285 or so core cycles, up to about 140 frame errors can be counted and then cleared unread, and
-a clear in the cycle of an increment wins over the increment as well.
-
-In release 1.3 the read clears the counter in the core cycle in which it captures the value.
-That is the cycle in which the SPI slave's strobe ``register_read`` is high, at whose closing
-edge ``read_hold`` takes ``register_read_data``. At that edge the counter takes 1 when its event
-(``frame_error`` or ``sample_lost``) is high in the same cycle, and 0 otherwise. Writes to 0x0A
-and 0x0B are ignored. Saturation at 0xFFFF and every other behaviour stay as in release 1.2.
-What you see at the registers is given in :doc:`interface` (Error counters).
-
-Gates from spare cells
-~~~~~~~~~~~~~~~~~~~~~~
-
-The new logic takes six of the nine cells of spare group 39 in the registers and SPI region,
-whose cells stand around (1254.6, 1422.8) um. The edit chooses, among the groups that have every needed
-kind free, the one whose ``sg13g2_nor2_1`` is nearest to the two write clear gates together.
-``spare_39_nor2_1`` is 55.1 um from the frame-error clear gate and 29.0 um from the lost clear
-gate, measured in x plus y between cell centres. ``spare_39_xor2_1``, ``spare_39_buf_1`` and
-``spare_39_dfrbp_1`` stay spare, with their inputs tied low.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cell
-     - inputs
-     - output
-     - function
-     - wire of the output net (um, run r022)
-   * - ``spare_39_inv_1``
-     - A ``u_core.register_read``
-     - Y ``eco13_read_n``
-     - NOT ``register_read``
-     - 61.1
-   * - ``spare_39_nor2_1``
-     - A ``eco13_read_n``, B ``_22268_``
-     - Y ``eco13_frame_errors_read_clear``
-     - a read of 0x0A
-     - 71.1
-   * - ``spare_39_a21oi_1``
-     - A1 and A2 ``eco13_read_n``, B1 ``_22338_``
-     - Y ``eco13_lost_read_clear``
-     - a read of 0x0B
-     - 83.2
-   * - ``spare_39_mux2_1``
-     - S ``eco13_frame_errors_read_clear``, A0 ``_01076_``, A1 ``u_core.frame_error``
-     - X ``eco13_frame_errors_next0``
-     - next value of ``frame_errors[0]``: ``frame_error`` in a read of 0x0A, else release
-       1.2's next value
-     - 275.8
-   * - ``spare_39_nand2_1``
-     - A ``eco13_lost_read_clear``, B ``u_core.sample_lost``
-     - Y ``eco13_lost_event_n``
-     - NOT (a read of 0x0B AND ``sample_lost``)
-     - 5.6
-   * - ``spare_39_o21ai_1``
-     - A1 ``u_core.u_registers.lost_samples[0]``, A2 ``eco13_lost_read_clear``, B1
-       ``eco13_lost_event_n``
-     - Y ``eco13_lost_next0``
-     - next value of ``lost_samples[0]``: ``sample_lost`` in a read of 0x0B, else NOT bit 0
-     - 273.6
-
-The gates read these nets of release 1.2. Each gains one load, except ``_01076_``, which hands
-the D pin of ``frame_errors[0]`` over to the mux's output and takes the mux's A0 instead.
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - driver
-     - place of the driver (um)
-     - meaning
-   * - ``u_core.register_read``
-     - flop ``u_core.u_spi_slave.register_read``
-     - (1275.6, 1370.3)
-     - read strobe, high for one ``clk`` cycle per read
-   * - ``_22268_``
-     - inverter ``_43322_``
-     - (1257.4, 1457.2)
-     - inverse of the address decode of 0x0A
-   * - ``_22338_``
-     - inverter ``_43407_``
-     - (1286.2, 1442.1)
-     - inverse of the address decode of 0x0B
-   * - ``u_core.frame_error``
-     - flop ``u_core.u_issue.frame_error``
-     - (1231.9, 1589.5)
-     - a frame error in this cycle
-   * - ``u_core.sample_lost``
-     - flop ``u_core.u_input_unit.sample_lost``
-     - (1148.9, 1411.8)
-     - a lost sample in this cycle
-   * - ``_01076_``
-     - NOR2 ``_43402_``
-     -
-     - release 1.2's next value of ``frame_errors[0]``, the NOR of the bit and the buffered
-       clear
-   * - ``u_core.u_registers.lost_samples[0]``
-     - the flop of bit 0
-     -
-     - bit 0 of ``LOST``
-
-These pins of release 1.2 cells move to other nets:
-
-.. list-table::
-   :header-rows: 1
-
-   * - pins
-     - release 1.2 net
-     - release 1.3 net
-   * - ``place12505/A``, ``place12504/A``, ``_43388_/A``
-     - ``_22269_``, the write clear of ``FRAME_ERRORS`` from ``_43323_``
-     - ``eco13_frame_errors_read_clear``
-   * - ``place12503/A``, ``place12502/A``, ``_43475_/A``
-     - ``_22339_``, the write clear of ``LOST`` from ``_43408_``
-     - ``eco13_lost_read_clear``
-   * - D of ``u_core.u_registers.frame_errors[0]$_DFFE_PN0P_``
-     - ``_01076_``
-     - ``eco13_frame_errors_next0``
-   * - D of ``u_core.u_registers.lost_samples[0]$_DFFE_PN0P_``
-     - the output of its release 1.2 next-value gate
-     - ``eco13_lost_next0``
-   * - L_LO of ``u_core.u_registers.u_revision.g_bit[0].g_low.u_drive``
-     - ``u_core.u_registers.revision[0]``
-     - open
-   * - L_HI of ``u_core.u_registers.u_revision.g_bit[0].g_low.u_other``
-     - open
-     - ``u_core.u_registers.revision[0]``
-
-Moving the loads of the write clears changes more than bit 0. The buffers ``place12505`` and
-``place12502`` also drive the GATE inputs of the counters' clock gates (``sg13g2_slgcp_1``), so
-a read of 0x0A or 0x0B now opens its counter's gated clock. Bits 1 to 15 AND the inverse of the
-clear into their next values, so they load 0 at the read. Only bit 0 needs new gates, because an
-event in the read's cycle must leave it at 1. The old clear gates ``_43323_`` and ``_43408_``
-stay in place with outputs that drive no load.
-
-The spares and the revision ties are ``dont_touch``, and a pin of a ``dont_touch`` cell cannot
-be connected or disconnected. The edit therefore clears the mark on every cell and net that it
-edits and sets it again before it writes the database. It writes the six spares that it used to
-``build/newburgh_eco13/used_spares.txt``. The own clock tree check and the scan flush accept a
-spare whose output drives a net only when it is listed there, and the scan flush keeps the
-listed cells when it removes the other spares before its trace.
-
-Revision bit
-~~~~~~~~~~~~
-
-Only bit 0 differs between 0x0102 and 0x0103. Its net ``u_core.u_registers.revision[0]`` moves
-from the pair's tie-low cell ``u_drive`` (``sg13g2_tielo``, pin L_LO) to the tie-high cell
-``u_other`` (``sg13g2_tiehi``, pin L_HI), which stands beside it on the same row. ``u_drive`` is
-left with its output open, so the pair keeps both cells with their roles swapped.
-``scripts/check_revision_ties.py`` takes whichever tie of a pair drives ``revision[N]``, requires
-the other one open and beside it, reads the bit from the driving cell, and runs with 0x0103 on
-release 1.3.
-
-Clock wires of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2's incremental route rerouted 37 clock nets whose pins did not change, among them the
-south band's trunks ``clock_free_band1_clk`` and ``clock_pipeline_band1_clk``, and so moved the
-latest sink from 3.300 to 3.358 ns (review row R9). The edit gives 18 of them exactly their
-release 1.1 wire, copied wire by wire from release 1.1's final database, which ``make final``
-builds. ``flow/metal_eco_clock_nets.txt`` lists the 18 and the 19 that keep release 1.2's wire.
-The edit stops when a listed net's pins differ between the two databases, when the edit itself
-changes the net, or when a release 1.1 wire meets a cell that release 1.1 does not have. The
-three leaf nets that took a new flop in release 1.2 have other pins than in release 1.1, so they
-are in neither list.
-
-The 19 kept nets are leaf nets and two short delay nets. Their release 1.1 wires cover the Metal2
-access of pins that release 1.2 added or moved, such as spare tie pins and the pins of the tap
-and cone gates, so the router cannot reach those pins without a short. A trial with all 37 given
-back left 54 shorts and 21 spacing faults after three router passes, each at such a pin of one
-of 17 leaf and delay nets, and a trial with the other 20 found two more
-(``clknet_2_1__leaf__38059_`` and ``clock_fanout_15_clk``). The latest sink,
-``u_core.u_band_south.capture[0][95]``, has one of the 37 on its clock path,
-``clock_pipeline_band1_clk``, and it is given back.
-
-The final stage compares every clock net of the final DEF with release 1.2's
-(``scripts/report_clock_routes.py --restored``). It fails when a clock net differs that the list
-does not give back, or when a given-back net lacks any segment of its release 1.1 wire.
-
-Routing
-~~~~~~~
-
-Two sets of nets are routed again. The first holds the nets that the edit changed: the six new
-nets, the nets that the new gates read, ``revision[0]``, and the nets that lost a pin (the tie
-nets of the used spares, the two write clears and the old next value of ``lost_samples[0]``).
-The second holds every other net with a shape within spacing of a given-back clock wire, 71 nets
-in the trial on run r020's databases, most of them release 1.2's tap and cone nets. A net left
-with its driver alone, such as the two write clears, stays without wire.
-
-The router rips up neighbouring nets and clock trunks however they are marked. To avoid that,
-``metal_eco_route.py`` routes in a scratch copy of the edited database that holds only the nets
-to route. Every other wire inside the box around a routed net's cells, widened by 40 um
-(``ECO13_WINDOW_UM``), becomes an obstruction there, and wires further out are left out of the
-copy. It routes on Metal2 to Metal5 with the release's layer adjustments and fails on a routing
-violation or an unrouted net. The new wires are copied back into the edited database net by net,
-and every copied shape is checked against every other wire of the chip with the kit's spacing,
-the wide-wire rows of its spacing tables included. The router keeps fewer rules to an
-obstruction than to a net, so a net found too close to a new wire is routed too in another
-round, up to three. In the trial the second round added three nets, and 93 nets were routed in
-all. The database's wire iterator leaves out the routers' patches (the ``RECT`` parts of a DEF
-wire), so the scripts read them from each release's DEF.
-
-Metal fill of the database within 0.42 um of a new or given-back wire is removed, the spacing
-that the kit's fill rules (M1Fil.c to M5Fil.c) require. Run r022 removed it within the wires'
-spacing only, and its DRC deck found 5 Metal4 and 27 Metal5 fill shapes too close to the new
-wires. The front-end
-fill and the Metal1 to Metal4 fill of ``flow/scripts/fill.py`` are drawn again on the sealed GDS,
-as in every release. The final stage then compares every layer and datatype of the GDS outside
-Metal1 to Metal5 and Via1 to Via4 with release 1.2's GDS (``scripts/compare_gds_layers.py``) and
-fails on any difference.
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - release 1.3
-   * - Metal2 to Metal5, Via1 to Via4
-     - new and given-back wires, fill removed beside them
-   * - Metal1
-     - Via1 landings, fill drawn again
-   * - Activ, GatPoly and every other base layer, with their fill
-     - equal to release 1.2's
-   * - TopVia1, TopMetal1, TopVia2, TopMetal2, with their fill
-     - equal to release 1.2's
-
-Sign-off
-~~~~~~~~
-
-``signoff/newburgh_eco13.toml`` allows no cell to be added, removed, moved or resized. It keeps
-release 1.2's bounds on the setup slack (+0.25 ns), the hold slack (+0.02 ns) and the clock skew
-as sign-off measures it (1.77 ns). The skew bound is not tightened to release 1.2's 1.718 ns,
-because release 1.1's clock wires, which this change gives back, measured 1.724 ns there in run
-r018. The own clock tree check judges insertion as set out in `Clock insertion`_, and skew against
-0.6 ns. The new paths in the table below run from ``register_read``, ``frame_error``,
-``sample_lost`` and ``lost_samples[0]`` through the new gates to the counter flops and to the
-enables of their clock gates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.2 (r020)
-     - release 1.3 (r022)
-   * - setup slack, slow corner, ``func``
-     - +0.361 ns
-     - +0.366 ns
-   * - hold slack, fast corner, ``func`` and ``capture``
-     - +0.026 ns
-     - +0.050 ns
-   * - hold slack, fast corner, ``shift``
-     - +0.028 ns
-     - +0.050 ns
-   * - worst setup slack of the new paths, slow corner
-     -
-     - +5.448 ns
-   * - worst hold slack of the new paths, fast corner
-     -
-     - +0.295 ns
-   * - clock skew, own check, slow corner, ``func`` / ``shift``
-     - 0.492 / 0.521 ns
-     - 0.477 / 0.481 ns
-   * - clock skew as sign-off measures it
-     - 1.718 ns
-     - 1.732 ns
-   * - cells added, removed, moved, resized (``frozen`` check)
-     - 885, 121, 0, 0
-     - 1, 1, 0, 0 (the revision tie pair, which moves no cell)
-   * - nets rerouted (``frozen`` check)
-     - 1,150
-     - 111
-   * - nets routed by the edit (``build/newburgh_eco13/route_nets.txt``)
-     -
-     - 93
-   * - metal fill shapes removed
-     -
-     - 125 (53 beside the given-back wires, 72 beside the new ones)
+``REVISION`` reads 0x0200. Releases 1.2 (0x0102) and 1.3 (0x0103) were ECOs of release 1.1's
+layout, a functional one with spare cells and a metal-only one. Their patches are in ``eco/``
+and their stages in ``flow/eco_change.mk`` and ``flow/metal_eco.mk``, with the plan of each in
+this document as it stands at commit c7ab8b6, where ``make signoff`` builds all three releases.
+Release 2.0 has no spare cells. Its revision ties are kept in pairs as in release 1.2: each bit's
+tie cell (``u_drive``) has a tie of the other value (``u_other``) beside it on the same row with
+its output open, so that a metal-only change can move the bit. ``flow/scripts/floorplan_pre.tcl``
+keeps the pairs through the floorplan's dead logic sweep and tie repair, and
+``flow/scripts/detail_place_post.tcl`` sets each open tie beside its driver after detailed
+placement and fixes both.
