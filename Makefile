@@ -48,11 +48,13 @@ ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc f
 	flow/sdc/capture.sdc \
 	$(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_clock.tcl eco_hold_pins.tcl eco_repair.tcl eco_common.tcl \
 	eco_second.tcl clock_fanout.tcl clock_balance.tcl clock_common.tcl global_route_pre.tcl) flow/cts.mk
-ECO3_INPUTS := $(BUILD)/eco.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl \
+CLOCK_STEP_INPUTS := $(BUILD)/eco.stamp flow/clock_step.mk flow/eco.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl \
+	eco_load.tcl eco_common.tcl clock_common.tcl eco_clock_step.tcl global_route_pre.tcl)
+ECO3_INPUTS := $(BUILD)/clock_step.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl \
 	eco_common.tcl clock_common.tcl eco_third.tcl global_route_pre.tcl)
 FINAL_INPUTS := $(BUILD)/eco3.stamp flow/final.mk $(SCRIPTS)/fill.py
 
-.PHONY: all synth floorplan global_place place cts grt route eco eco3 final ci-flow ci check-floorplan picture signoff \
+.PHONY: all synth floorplan global_place place cts grt route eco clock_step eco3 final ci-flow ci check-floorplan picture signoff \
 	clean FORCE
 .DEFAULT_GOAL := all
 all: final
@@ -65,6 +67,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+clock_step: $(BUILD)/clock_step.odb
 eco3: $(BUILD)/eco3.odb
 final: $(BUILD)/final.gds
 ci-flow: $(BUILD)/place.odb check-floorplan
@@ -84,6 +87,7 @@ $(BUILD)/cts.stamp: $(CTS_INPUTS)
 $(BUILD)/grt.stamp: $(GRT_INPUTS)
 $(BUILD)/route.stamp: $(ROUTE_INPUTS)
 $(BUILD)/eco.stamp: $(ECO_INPUTS)
+$(BUILD)/clock_step.stamp: $(CLOCK_STEP_INPUTS)
 $(BUILD)/eco3.stamp: $(ECO3_INPUTS)
 $(BUILD)/final.stamp: $(FINAL_INPUTS)
 
@@ -152,8 +156,12 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/grt.odb
 # capacitance limit, repairs hold, and routes only the nets that it changed.
 include flow/eco.mk
 
-# Last round: extract the second round's result and mend the pins that its route left over a
-# limit, and its antennas, routing only what changed.
+# Take delay cells out ahead of the clock gates of leaf groups that routed later than the tree's
+# target, routing only what changed.
+include flow/clock_step.mk
+
+# Last round: extract the clock step's result and mend the pins that its route or the second
+# round's left over a limit, and its antennas, routing only what changed.
 include flow/eco3.mk
 
 include flow/final.mk

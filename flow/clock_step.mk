@@ -1,0 +1,24 @@
+# Clock step on the routed database
+
+# Latest routed sink that a leaf group may keep: the tree's target of 3.2 ns plus the skew
+# budget's 0.1 ns for routed against estimated arrivals
+ECO_STEP_LATEST = 3.30
+
+# Stage recipe, which the stage's inputs include through this file
+STEP_WORK := $(abspath $(BUILD)/step_work)
+$(BUILD)/clock_step.odb: $(BUILD)/clock_step.stamp $(BUILD)/eco.odb $(SRAM_LIBS)
+	@echo "== clock_step"
+	@rm -rf $(STEP_WORK) && mkdir -p $(STEP_WORK)
+	@start=$$(date +%s); \
+	$(ECO_ENV) ECO_WORK=$(STEP_WORK) ECO_SPEF_DIR=$(STEP_WORK) ECO_INPUT=$(BUILD)/eco.odb $(ECO_OPENROAD) \
+	  $(SCRIPTS)/eco_extract.tcl >$(STEP_WORK)/extract.log 2>&1 || { tail -20 $(STEP_WORK)/extract.log; exit 1; }; \
+	$(ECO_ENV) ECO_WORK=$(STEP_WORK) ECO_SPEF_DIR=$(STEP_WORK) ECO_LIBS_slow="$(ECO_LIBS_slow)" \
+	  ECO_LIBS_fast="$(ECO_LIBS_fast)" ECO_STEP_LATEST=$(ECO_STEP_LATEST) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  FILL_CELLS="$(FILL_CELLS)" ECO_INPUT=$(BUILD)/eco.odb \
+	  ECO_OUTPUT=$(STEP_WORK)/clock_step.odb ECO_LOG=$(STEP_WORK)/step.log $(ECO_OPENROAD) \
+	  $(SCRIPTS)/eco_clock_step.tcl >$(STEP_WORK)/step.log 2>&1; \
+	status=$$?; grep -E '^(eco_step|worst)' $(STEP_WORK)/step.log; \
+	test $$status -eq 0 || { tail -20 $(STEP_WORK)/step.log; exit 1; }; \
+	echo "clock_step $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/stage_times.txt
+	cp $(BUILD)/eco.sdc $(BUILD)/clock_step.sdc
+	cp $(STEP_WORK)/clock_step.odb $@
