@@ -48,8 +48,9 @@ ECO_INPUTS := $(BUILD)/route.stamp flow/eco.mk flow/route.mk flow/sdc/flow.sdc f
 	flow/sdc/capture.sdc \
 	$(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_clock.tcl eco_hold_pins.tcl eco_repair.tcl eco_common.tcl \
 	eco_second.tcl clock_fanout.tcl clock_balance.tcl clock_common.tcl global_route_pre.tcl) flow/cts.mk
-CLOCK_STEP_INPUTS := $(BUILD)/eco.stamp flow/clock_step.mk flow/eco.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl \
-	eco_load.tcl eco_common.tcl clock_common.tcl eco_clock_step.tcl global_route_pre.tcl)
+CLOCK_STEP_INPUTS := $(BUILD)/eco.stamp flow/clock_step.mk flow/eco.mk flow/sdc/flow.sdc flow/sdc/shift.sdc \
+	flow/sdc/capture.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl eco_common.tcl clock_common.tcl \
+	eco_clock_step.tcl eco_hold_pins.tcl eco_second.tcl global_route_pre.tcl)
 ECO3_INPUTS := $(BUILD)/clock_step.stamp flow/eco3.mk flow/sdc/flow.sdc $(addprefix $(SCRIPTS)/,eco_extract.tcl eco_load.tcl \
 	eco_common.tcl clock_common.tcl eco_third.tcl global_route_pre.tcl)
 FINAL_INPUTS := $(BUILD)/eco3.stamp flow/final.mk $(SCRIPTS)/fill.py
