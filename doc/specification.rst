@@ -328,11 +328,20 @@ register arrival, the target to which the tree step balances every leaf tree.
      - 0.55 ns
      -
 
-On the routed tree of run r018 the skew was 0.474 ns in ``func`` and ``bist`` and 0.479 ns in
-``shift`` and ``capture`` at the slow corner. The registers spread from 2.826 to 3.300 ns, and
-0.121 ns of that is one slew-split register in the alley beside its SRAM, whose buffer adds a
-stage. The SRAM clock pins (2.825 to 2.972 ns) lie inside the spread but for 0.001 ns, and the
-``in_clk`` branch of test mode reaches 0.006 ns below it.
+On the routed tree of run r024 (release 2.0) the skew was 0.521 ns in ``func`` and ``bist`` and
+0.534 ns in ``shift`` and ``capture`` at the slow corner. The registers spread from 2.835 to
+3.356 ns, and the latest are the north band's capture registers of bank 0, some of which lie
+about 400 um from their leaf buffers. The SRAM clock pins (2.867 to 3.058 ns) lie inside the
+spread. In ``shift`` the input FIFO's registers, which the ``in_clk`` root's mux clocks from
+``clk``, are latest at 3.368 ns.
+
+The tree step balances on estimated wires, and a leaf group can route later than its estimate.
+The clock step stage (``flow/clock_step.mk``) therefore takes out the delay cells ahead of a leaf
+gate whose group's latest routed sink is over 3.30 ns in the repair rounds' timing (the 3.2 ns
+target plus the 0.10 ns allowance above), as long as the group's earliest sink stays at or above
+the chip's earliest, and then repairs the hold that this costs. In run r024 it took out three
+``sg13g2_buf_2`` delay cells, which brought the north group's latest sink from 3.525 to
+3.356 ns and the skew from 0.658 to 0.521 ns.
 
 The SRAM advance buys hold at the SRAM inputs and costs setup on the SRAM read paths. With the
 macros 0.3 ns ahead (run r016), the read paths had 1.0 to 1.8 ns of setup slack at the slow
@@ -367,10 +376,14 @@ is not derated a second time.
    * - 1.3 (r022)
      - 3.306 ns
      - 3.471 ns
+   * - 2.0 (r024)
+     - 3.356 ns (3.368 ns in ``shift`` and ``capture``)
+     - 3.523 ns (3.537 ns)
 
-In every release the latest sink is the alley register
-``u_core.u_band_south.capture[0][95]``. Release 1.2 meets the limit by this rule, although its
-derated figure is over 3.5 ns (review row R9).
+In releases 1.1 to 1.3 the latest sink is the alley register
+``u_core.u_band_south.capture[0][95]``, and in release 2.0 the north band's capture register
+``capture[0][346]`` (the input FIFO's ``memory[5][10]`` in ``shift``). Releases 1.2 and 2.0 meet
+the limit by this rule, although their derated figures are over 3.5 ns (review row R9).
 
 Resets
 ------
