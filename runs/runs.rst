@@ -248,3 +248,23 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - 32 fill markers (M4Fil.c, M5Fil.c); LVS passes
      - 0.726
      - SIGNOFF FAIL on drc and on goals (revision tie counted); 18 clock nets given back, latest sink 3.306 ns, skew 0.477 ns; every own check passes
+   * - :doc:`r023_release_2_0_first_layout`
+     - 2026-12-27
+     - ``make final`` from an empty build folder at ad5b18e (release 2.0 RTL), then ``make signoff --record`` at a12d573, stopped after 29 checks
+     - +0.310
+     - 0
+     - +0.045
+     - 0
+     - not run to its end; LVS passes
+     - not recorded
+     - WNS and hold from the repair round's own timing; clock tree missed at the slow corner: skew 0.658 ns, latest sink 3.525 ns (one north leaf group); every ended check passed, routing open on ``top_layer``
+   * - :doc:`r024_release_2_0`
+     - 2026-12-27
+     - clock step, last round and final stage on r023's repair result at 6b8b1c1, then ``make signoff --record`` at 6b8b1c1
+     - +0.150
+     - 0
+     - +0.048
+     - 0
+     - clean; LVS passes
+     - 0.726
+     - release 2.0: SIGNOFF OPEN, routing ``top_layer`` alone; three faults pass; skew 0.521 ns (func), 0.534 ns (shift), latest sink 3.356 ns; every own check passes
