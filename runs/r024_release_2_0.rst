@@ -104,8 +104,9 @@ registers about 0.2 ns earlier at the slow corner. The register clock-pin slew c
 Own checks and hand-off
 -----------------------
 
-``make own-checks`` ran beside the sign-off's last checks on the same database (490 s) and
-passed every check: the reset check, scan flush (four chains of 953 flops), BIST on the final
+``make signoff`` exited 0 after 5,540 s, the sign-off and then the own checks. The own checks had
+also run beside the sign-off's last checks on the same database (``make own-checks``, 490 s), and
+both times passed every check: the reset check, scan flush (four chains of 953 flops), BIST on the final
 netlist (all twelve macros in 10,403 cycles, a stuck bit failing B2.1 alone, also with
 ``PIPELINE_RESET`` held), power ratios (22.99 mW at full load, 8.3% idle, 36.7% at quarter rate),
 the quiet low (0.475 V), floorplan (51.9%), clock tree, clock gating (97.7%), TopMetal2 spacing,

@@ -26,7 +26,7 @@ step's estimate. Commit 6b8b1c1 adds the clock step stage between the repair rou
 round, which changes no input of the earlier stages. Run r024 ran the clock step, the last round
 and the final stage on r023's repair result in a copy of its build folder (17 min), and then
 `make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` at 6b8b1c1, which found every
-stage built (88 min). No single `make signoff` from a clean checkout of 6b8b1c1 has
+stage built and exited 0 after 92 min (the sign-off 88 min, then the own checks). No single `make signoff` from a clean checkout of 6b8b1c1 has
 run.
 
 `signoff run signoff/newburgh.toml -j 10 --record` gave SIGNOFF OPEN with 29 checks passed:
