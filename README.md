@@ -209,8 +209,9 @@ It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mut
 and script tests in `tests/` (pytest, with the switching simulation in ngspice) except those of
 the earlier releases' ECO scripts in `tests/eco/`, the flow through detailed placement, the
 floorplan check `scripts/check_floorplan.py` (and its failure on a bad case), and the early
-sign-off of the placed database. It took 12 min 43 s in a clean clone of commit 6b8b1c1. The
-commits after it change only the documents, the run records and `runs/signoff.csv`.
+sign-off of the placed database. It took 12 min 43 s in a clean clone of commit 6b8b1c1 and
+12 min 51 s in one of 8585593. The commits after 6b8b1c1 change only the documents, the run
+records and `runs/signoff.csv`.
 
 `make` builds release 2.0 to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching and the revision tie pairs, the clock trunk
