@@ -391,7 +391,7 @@ This page describes release 2.0, which reads 0x0200 in ``REVISION``. Read
        increment winning
    * - 0x0103
      - 1.3
-     - as this page, except the three cases below
+     - as this page, except the two cases below
    * - 0x0200
      - 2.0
      - this page
@@ -399,9 +399,7 @@ This page describes release 2.0, which reads 0x0200 in ``REVISION``. Read
 In releases 1.3 and older a sample enters the FIFO one rising edge of
 ``in_clk`` after its second beat, so the last sample before ``in_clk`` stops
 waits for the next edge. ``PIPELINE_RESET`` held or set during a BIST run stops
-the compare of the reads made meanwhile, and a faulty macro can then pass. The
-input port takes its first beat one edge later after each reset than the
-Resets table gives.
+the compare of the reads made meanwhile, and a faulty macro can then pass.
 
 Error counters
 ~~~~~~~~~~~~~~
