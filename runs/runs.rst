@@ -268,3 +268,13 @@ overflow, and area is the standard-cell area. Figures without a clock tree use i
      - clean; LVS passes
      - 0.726
      - release 2.0: SIGNOFF OPEN, routing ``top_layer`` alone; three faults pass; skew 0.521 ns (func), 0.534 ns (shift), latest sink 3.356 ns; every own check passes
+   * - :doc:`r025_release_2_0_clean`
+     - 2026-12-27
+     - ``make signoff --record`` from a clean checkout of 595019a with an empty build folder
+     - +0.150
+     - 0
+     - +0.048
+     - 0
+     - clean; LVS passes
+     - 0.726
+     - release 2.0 rebuilt in one command (2 h 57 min): databases, sign-off figures and own-check log equal to r023's and r024's; SIGNOFF OPEN, routing ``top_layer`` alone

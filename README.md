@@ -9,7 +9,8 @@ ramp. The chip is IHP SG13G2 with a 100 MHz core clock and 65 pads. The current 
 release 2.0 (`REVISION` 0x0200), a new layout of `rtl/` built by the whole flow. Its RTL is that
 of release 1.3 with three mends (review rows R23 to R25 in `doc/design_review.rst`). The chip is
 **not signed off**: release 2.0's sign-off (run r024) is SIGNOFF OPEN, with only the routing
-check's `top_layer` tool row open.
+check's `top_layer` tool row open. Run r025 rebuilt it from a clean checkout in one `make signoff`
+and gave the same databases and verdict.
 
 <img src="doc/images/layout.png" width="360" alt="standard cells and macros of the routed chip">
 
@@ -26,8 +27,17 @@ step's estimate. Commit 6b8b1c1 adds the clock step stage between the repair rou
 round, which changes no input of the earlier stages. Run r024 ran the clock step, the last round
 and the final stage on r023's repair result in a copy of its build folder (17 min), and then
 `make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` at 6b8b1c1, which found every
-stage built and exited 0 after 92 min (the sign-off 88 min, then the own checks). No single `make signoff` from a clean checkout of 6b8b1c1 has
-run.
+stage built and exited 0 after 92 min (the sign-off 88 min, then the own checks).
+
+Run r025 then ran `make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` once, from a
+clean clone of 595019a (whose stage inputs are 6b8b1c1's) with an empty build folder. It exited 0
+after 2 h 57 min: 88 min to the sealed and filled GDS, 81 min of sign-off and 8 min of own checks.
+Its synthesis and its databases up to the repair rounds equal r023's, and its final database and
+DEF equal r024's, by `sha256sum`. Its sign-off verdict, figures and `runs/signoff.csv` rows and
+its own-check log equal r024's. `signoff run signoff/newburgh.toml --release -j 10` on r025's
+build then gave SIGNOFF FAIL with 30 checks passed (`record` 22 of 22 among them): the release
+bars allow no open item, and `routing` failed on its `top_layer` item alone. The record is
+`runs/r025_release_2_0_clean.rst`.
 
 `signoff run signoff/newburgh.toml -j 10 --record` gave SIGNOFF OPEN with 29 checks passed:
 DRC clean, LVS 24 of 24, `slack`, `clocks`, `electrical`, `ir`, `equiv`, `rtl`, `gatesim`,
@@ -74,7 +84,8 @@ wires and on two goals that count its moved revision tie.
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Release 2.0's come from run r024 at
-commit 6b8b1c1, and release 1.3's from run r022. Bench figures come from the `signoff` bench
+commit 6b8b1c1, which run r025 repeated from a clean checkout of 595019a with equal figures, and
+release 1.3's from run r022. Bench figures come from the `signoff` bench
 check.
 
 | target | limit | release 2.0 (r024) | release 1.3 (r022) | state |
@@ -148,10 +159,10 @@ stepped on its routed arrivals, four scan chains, a scan enable tree, the revisi
 three repair rounds on the routed database, the hand-off views, the pad table, the power figures
 and the integration notes (`doc/integration.rst`). For release 2.0: the three mends of release
 1.3's RTL with a test and a sign-off fault for each, the clock step stage, and the sign-off and
-own checks of run r024.
+own checks of run r024, repeated by one `make signoff` from a clean checkout in run r025.
 
 Open, listed in `signoff/pending`: the routing check's `top_layer` item, a fault of the command
-(tried again on signoff 1.6d in run r024). The design is not signed off.
+(tried again on signoff 1.6d in runs r024 and r025). The design is not signed off.
 
 Known weaknesses, each listed where it applies:
 
@@ -177,9 +188,10 @@ Known weaknesses, each listed where it applies:
   (`scripts/bist_final.py --pipeline-reset`).
 - Release 2.0 has no spare cells, so a later metal-only change can use only the revision ties
   and the cells that it frees.
-- Release 2.0 was built in two runs (r023 to the repair rounds, r024 from there at 6b8b1c1).
-  No single `make signoff` from a clean checkout of 6b8b1c1 has run, and `signoff run --release`
-  was not run.
+- Release 2.0 was first built in two runs (r023 to the repair rounds, r024 from there at
+  6b8b1c1). Run r025 then built and signed it off in one `make signoff` from a clean checkout.
+  Its `--release` run is SIGNOFF FAIL on the `top_layer` tool row, since the release bars admit
+  no pending row.
 - `duplicates` lists the second-round recipe of `flow/clock_step.mk` against that of
   `flow/eco.mk`, which is an input of the repair stage and would rebuild it if it changed, a test
   helper of `tests/eco/test_clock_routes.py` against `tests/test_layout_checks.py`, and repeated
@@ -191,7 +203,11 @@ Known weaknesses, each listed where it applies:
 - The tree is balanced by padding with delay cells. The trunk, the leaf grouping and the south
   band's clock path were not redesigned.
 - One control mutant in twenty is caught only by the extra bench (95% by the design's own bench
-  alone, run r024).
+  alone, runs r024 and r025), named by r025's `--release` run: mutant 90, `valid[2]` inverted as the enable of
+  `u_core.u_update.last_read3`. As read in `rtl/rfp_update.sv`, not proved, that register
+  reaches only the LAST field stored for a pixel whose read saturates or has saturated, which
+  no later record uses, so no test at the ports can catch it; the extra bench's stored-state
+  monitor does.
 - The BIST, scan flush and power simulations have zero delay, and the counted SRAM power rests on
   one Liberty energy per access.
 - A repair round that puts a cell on a net with extracted parasitics loses the timer's view of
@@ -209,9 +225,8 @@ It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mut
 and script tests in `tests/` (pytest, with the switching simulation in ngspice) except those of
 the earlier releases' ECO scripts in `tests/eco/`, the flow through detailed placement, the
 floorplan check `scripts/check_floorplan.py` (and its failure on a bad case), and the early
-sign-off of the placed database. It took 12 min 43 s in a clean clone of commit 6b8b1c1 and
-12 min 51 s in one of 8585593. The commits after 6b8b1c1 change only the documents, the run
-records and `runs/signoff.csv`.
+sign-off of the placed database. It took 11 min 54 s in a clean clone of commit 595019a
+(12 min 43 s at 6b8b1c1). The commits after 595019a change only the README and the run records.
 
 `make` builds release 2.0 to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching and the revision tie pairs, the clock trunk
@@ -220,10 +235,10 @@ and tree, global and detailed routing, the repair stage (`eco`, two rounds), the
 fill and the seal ring. `make signoff` builds it, runs `signoff run signoff/newburgh.toml`
 (`SIGNOFF_JOBS` jobs) and the own checks (`make own-checks`), and fails if either fails. Give it
 `SIGNOFF_ARGS=--record` to renew the rows of `runs/signoff.csv`. Each stage keeps its database
-in `build/newburgh/` and runs again only when the content of its inputs changes. At 8 threads the
-stages up to the repair rounds took 82 min in run r023, the clock step, last round and final
-stage 17 min in run r024, and the sign-off 88 min at 10 jobs, the DRC deck most of it, so a `make signoff` from a clean checkout
-takes about 3 hours.
+in `build/newburgh/` and runs again only when the content of its inputs changes. At 8 threads, in run r025
+from a clean checkout, the stages up to the repair rounds took 70 min, the clock step, last
+round and final stage 18 min, the sign-off 81 min at 10 jobs, the DRC deck most of it, and the
+own checks 8 min: 2 h 57 min in all.
 
 The project needs these tools, all installed on the team's machines: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS signs the chip off), OpenROAD-flow-scripts with
