@@ -49,6 +49,11 @@ plusargs = ["+test=jumps +stored_state", "+test=clear_on_read,setting_at_commit"
 patch = "tests/faults/input_registered_beats.patch"
 fails = "bench"
 
+# a lost-sample Gray count of four bits, so LOST counts the samples lost in one stop of clk modulo 16
+[[fault]]
+patch = "tests/faults/lost_count_width.patch"
+fails = "bench"
+
 # BIST mismatches lost while PIPELINE_RESET is held. Only a stuck bit inside a macro shows them,
 # which the design's bench may not reach and a failing extra bench run does not count for, so the
 # own BIST check runs on the patched synthesis.

@@ -1410,14 +1410,15 @@ module newburgh_tb;
     check_counters();
     note("FIFO overflow counted in LOST, and the next ramp accepted");
 
-    fifo_depth();
+    fifo_depth(12);
+    fifo_depth(21);
   endtask
 
   // Stop clk so that nothing leaves the FIFO, which then takes exactly eight samples of a burst and
-  // loses the rest. The burst loses fewer than eight, because the LOST counter behind the FIFO is a
-  // 3-bit Gray count that clk must catch up with.
-  task automatic fifo_depth();
-    int burst = 12;
+  // loses the rest. The LOST counter behind the FIFO is a 3-bit Gray count that clk catches up with
+  // when it restarts, so LOST counts the samples lost in one stop of clk modulo 8: a burst of 12 loses
+  // 4 and LOST counts 4, a burst of 21 loses 13 and LOST counts 5.
+  task automatic fifo_depth(int burst);
     int depth = 8;
 
     // stop clk in its low phase with the FIFO empty
@@ -1438,10 +1439,11 @@ module newburgh_tb;
     // model the eight samples that the FIFO took
     for (int i = 0; i < depth; i++)
       push_sample(16'h2000 + i, i == 0, 0);
-    lost += burst - depth;
+    lost += (burst - depth) % 8;
     #(300.0);
     check_counters();
-    note($sformatf("%0d of a burst of %0d samples lost with clk stopped", burst - depth, burst));
+    note($sformatf("%0d of a burst of %0d samples lost with clk stopped, LOST counts %0d", burst - depth, burst,
+                   (burst - depth) % 8));
 
     send_ramp(16, 2, RATE_FULL);
     drain();
