@@ -69,6 +69,16 @@ Each test fails on release 1.3's RTL and passes on release 2.0's, and a `[[fault
 `signoff/newburgh.toml` puts each defect back. The run records are
 `runs/r023_release_2_0_first_layout.rst` and `runs/r024_release_2_0.rst`.
 
+A fourth `[[fault]]`, `tests/faults/lost_count_width.patch`, widens the input unit's lost-sample
+Gray count from three bits to four (`LOST_BITS` in `rtl/rfp_input_unit.sv`), so that `LOST` would
+count the samples lost in one stop of `clk` modulo 16 instead of the interface's modulo 8. Since
+commit 628902f, `+test=frames,last_beat` stops `clk` through two bursts, one that loses 4 samples
+and one that loses 13, and expects `LOST` to read 4 and then 5. On the patched RTL it reads 13
+(0x000d) and the run fails. Runs r024 and r025 predate this fault and ran the other three.
+`signoff run signoff/newburgh.toml --only faults -j 6`, run in a clean clone of 628902f after
+`make synth NUM_CORES=4`, passed all 4 faults in 130 s, with this one caught by
+`+test=frames,last_beat`. The RTL is unchanged.
+
 ## Earlier releases
 
 Releases 1.1 (run r018, rebuilt in r020), 1.2 (r020) and 1.3 (r022) have their run records in
@@ -158,8 +168,9 @@ routed, filled and sealed GDS with its own clock trunk, a clock tree built to a 
 stepped on its routed arrivals, four scan chains, a scan enable tree, the revision tie pairs,
 three repair rounds on the routed database, the hand-off views, the pad table, the power figures
 and the integration notes (`doc/integration.rst`). For release 2.0: the three mends of release
-1.3's RTL with a test and a sign-off fault for each, the clock step stage, and the sign-off and
-own checks of run r024, repeated by one `make signoff` from a clean checkout in run r025.
+1.3's RTL with a test and a sign-off fault for each, a test and a sign-off fault for the width of
+the lost-sample count, the clock step stage, and the sign-off and own checks of run r024, repeated
+by one `make signoff` from a clean checkout in run r025.
 
 Open, listed in `signoff/pending`: the routing check's `top_layer` item, a fault of the command
 (tried again on signoff 1.6d in runs r024 and r025). The design is not signed off.
@@ -225,8 +236,8 @@ It runs `signoff run signoff/newburgh.toml --only lock,design,bench,coverage,mut
 and script tests in `tests/` (pytest, with the switching simulation in ngspice) except those of
 the earlier releases' ECO scripts in `tests/eco/`, the flow through detailed placement, the
 floorplan check `scripts/check_floorplan.py` (and its failure on a bad case), and the early
-sign-off of the placed database. It took 11 min 54 s in a clean clone of commit 595019a
-(12 min 43 s at 6b8b1c1). The commits after 595019a change only the README and the run records.
+sign-off of the placed database. It took 10 min 4 s in a clean clone of commit 628902f
+(11 min 54 s at 595019a). The commits after 628902f change only the README.
 
 `make` builds release 2.0 to the sealed and filled GDS in `build/newburgh/final.gds`: synthesis,
 floorplan and pad ring, placement with scan stitching and the revision tie pairs, the clock trunk
